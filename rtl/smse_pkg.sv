@@ -1,0 +1,21 @@
+package smse_pkg;
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int SESSIONS = 256;
+
+  // scan chains, clk_dp chains first
+  localparam int SCAN_DP_CHAINS = 3;
+  localparam int SCAN_CORE_CHAINS = 40;
+  localparam int SCAN_CHAINS = SCAN_DP_CHAINS + SCAN_CORE_CHAINS;
+
+  // pass-through bus
+  localparam int DP_WIDTH = 312;
+
+  // records
+  localparam int MAX_PAYLOAD = 992;
+  localparam int HEADER_BYTES = 16;
+  localparam int TAG_BYTES = 16;
+  localparam logic [7:0] RECORD_TYPE = 8'h06;
+
+endpackage
