@@ -200,7 +200,9 @@ Wrap request
 The engine takes the session's transmit sequence number T and counts it up.
 Both generations share T, since the number runs on across a key update. The request is refused when the transmit key slot
 of that session and generation is not valid (status 1), when T is 2^64 - 1
-(status 2), or when the length is over 992 (status 3). A refused request's
+(status 2), or when the length is over 992 (status 3). The length is checked
+first, then the slot, then the number, and the first that fails gives the
+status. A refused request takes no number. A refused request's
 plaintext is discarded, a 0x84 frame with the request's session, flags,
 length, EIDs and the status is sent on ``mg_out``, and WRAP_REFUSED is set.
 Otherwise the record leaves on ``tr_out`` and counts in RECORDS_WRAPPED.

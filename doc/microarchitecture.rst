@@ -1,0 +1,174 @@
+Micro-architecture
+==================
+
+This is how the engine is split into units and what crosses between them.
+The ports and formats seen from outside are in the interface document, and
+this document only adds the internal boundaries. All units but the
+pass-through run on ``clk_core`` with the synchronous, active-high reset
+``rst`` from the core reset synchronizer.
+
+Units and instances
+-------------------
+
+================  =====================  ===================================================
+instance          module                 job
+================  =====================  ===================================================
+u_core_reset      smse_reset_sync        ``rst_core_n`` to ``rst`` on clk_core
+u_dp_reset        smse_reset_sync        ``rst_dp_n`` to the pass-through reset on clk_dp
+u_test            smse_test_ctrl         key clear on test entry, ``scan_enable_core``
+u_passthru        smse_passthru          two clk_dp stages each way
+u_rx              smse_rx                tr_in slice, MCTP checks, realignment, header parse,
+                                         timeout, header check request, words to dispatch
+u_mg              smse_mg_in             mg_in slice, descriptor decode, wrap requests,
+                                         configuration requests, header word of a wrap
+u_dispatch        smse_dispatch          lane choice, space reservation, word steering
+u_lane[i]         smse_lane              ChaCha20 core, Poly1305 unit, lane control, the
+                                         reassembly buffer and the hold buffer
+u_control         smse_control           context pipeline with its 10 macros, key store with
+                                         its 16 macros, in-flight tables, commit order,
+                                         configuration registers, counters, interrupt, sweep
+u_tx              smse_tx_out            wrapped records to MCTP packets on tr_out
+u_mg_out          smse_mg_out            unwrapped messages, configuration responses and
+                                         refusals on mg_out
+================  =====================  ===================================================
+
+A record's life
+---------------
+
+A received record is parsed by ``u_rx``. Once its header word is in, ``u_rx``
+asks ``u_control`` for a header check, which reads the session's state word
+and allocates an entry in the receive in-flight table. ``u_rx`` then asks
+``u_dispatch`` for a lane, which reserves the record's words in that lane's
+reassembly ring and unwrap ring and pushes a job to the lane. The header word
+and the following words go into the lane's input port. The lane asks for the
+key and salt of its next job while it runs the current one, computes the key
+stream block by block, MACs and decrypts, and reports the record done with
+its tag check. ``u_control`` gives the verdict when no older record of the
+same session and direction is still waiting: for a receive record it runs the
+commit through the context pipeline and the window decides. The lane then
+drops the record or hands its words to ``u_mg_out``, in the order that
+``u_control`` sends to ``u_mg_out``.
+
+A wrap request goes the same way from ``u_mg``: ``u_control`` checks the slot
+and takes the transmit number, ``u_mg`` builds the header word, and the
+released record goes to ``u_tx``.
+
+Lane boundary
+-------------
+
+A lane takes jobs in order and processes them in that order, one ChaCha20
+block per 41 cycles with no gap. Its reassembly ring (256 words) holds the
+words of queued jobs. Its hold buffer is two rings of 128 words: the wrap ring
+(encrypt jobs) and the unwrap ring (decrypt jobs). Space is reserved at
+dispatch, so a lane never stalls on output space.
+
+==================  ====  ======  ==============================================================
+signal              dir   bits    meaning
+==================  ====  ======  ==============================================================
+job_valid/ready     in    1       a job, accepted on valid and ready
+job_encrypt         in    1       1 wrap, 0 unwrap
+job_id              in    5       in-flight entry: bit 4 is job_encrypt, bits 3..0 the entry
+job_session         in    8       session
+job_gen             in    1       key generation
+job_seq             in    64      sequence number
+job_length          in    10      payload bytes, 0 to 992
+job_meta            in    20      destination EID [19:12], source EID [11:4], TO [3],
+                                  message tag [2:0], returned with the output
+in_valid/ready      in    1       input word, in job order
+in_data             in    128     for each job: the header word, ceil(length/16) payload words
+                                  (bytes past the length are 0), then for an unwrap the tag word
+in_credit           out   1       one reassembly word freed
+wrap_credit         out   1       one wrap ring word freed
+unwrap_credit       out   1       one unwrap ring word freed
+key_req_valid/rdy   out   1       key and salt request for a queued job, one outstanding
+key_req_encrypt     out   1       direction of the key
+key_req_session     out   8
+key_req_gen         out   1
+key_rsp_valid       in    1       key and salt on the shared bus are for this lane (no ready)
+key_rsp_key         in    256     shared by all lanes
+key_rsp_salt        in    96      shared by all lanes
+wrap_done_valid     out   1       oldest finished wrap in the wrap ring
+wrap_done_id        out   5
+wrap_done_ready     in    1       release: the record may leave
+unwrap_done_valid   out   1       oldest finished unwrap in the unwrap ring
+unwrap_done_id      out   5
+unwrap_done_tag_ok  out   1       computed tag equals the received tag
+unwrap_done_ready   in    1       verdict taken
+unwrap_done_release in    1       with ready: 1 send to mg_out, 0 discard
+wrap_out_*          out           valid, ready (in), data 128, last, meta 20, length 10: header
+                                  word, ciphertext words (bytes past the length 0), tag word
+unwrap_out_*        out           valid, ready (in), data 128, last, meta 20, length 10, plus
+                                  seq 64, session 8, gen 1: header word, plaintext words
+==================  ====  ======  ==============================================================
+
+A released record's words leave only after its verdict. A discarded unwrap's
+words are freed without leaving. Each done handshake is in job order within
+its ring.
+
+The nonce is formed in the lane: salt bits [31:0] stay, salt bits [95:32] are
+XORed with the sequence number. Block 0 gives the Poly1305 key (r from key
+stream bytes 0 to 15, s from bytes 16 to 31), payload blocks use counters 1
+to 16.
+
+Control boundary
+----------------
+
+================================  ====  ==================================================
+signal                            dir   meaning
+================================  ====  ==================================================
+busy                              out   reset sweep running, inputs hold tready low
+rx_check_valid/ready              in    header check: session, gen
+rx_check_done                     out   pulse: ok (slot valid, entry allocated), id
+rx_abort_valid, rx_abort_id       in    a dispatched receive record was dropped mid-way;
+                                        its verdict is discard, the window is untouched
+tx_check_valid/ready              in    wrap request: session, gen
+tx_check_done                     out   pulse: status 0 ok, 1 slot, 2 exhausted; seq; id
+cfg_valid/ready                   in    write, object, selector, session, data 256,
+                                        length_ok
+cfg_rsp_valid/ready               out   status, read data 128, echo of write, object,
+                                        selector, session
+lanes' key_req/key_rsp            both  key and salt loads, see the lane boundary
+lanes' wrap_done/unwrap_done      both  verdicts, see the lane boundary
+wrap_order_valid/ready, lane      out   lane of each released wrap, in release order
+unwrap_order_valid/ready, lane    out   lane of each released unwrap, in release order
+events                            in    one-cycle pulses: framing, header, timeout,
+                                        length, descriptor, dropped, refused
+timeout_cycles                    out   the TIMEOUT register
+mg_irq                            out   from a flop
+================================  ====  ==================================================
+
+An id's bit 4 is the direction and bits 3 to 0 the entry in that direction's
+in-flight table (16 entries). Entries are allocated in arrival order. An entry
+is freed at its verdict, so the key-in-use table and the in-flight table are
+the same table, and a configuration write to a session waits for that
+session's entries in the affected direction.
+
+Context pipeline
+----------------
+
+One read-check-write pipeline serves the 10 context macros and the 16 key
+macros. Every operation (receive check, key and salt load, receive commit,
+transmit count, configuration read or write, sweep write) enters at the read
+stage. Reads issue on even cycles, and the write of that operation issues
+three cycles later, on an odd cycle, so a read never meets a write on a
+port. The write stage forwards its session and value into the read-data
+register and into the check stage, so an operation on the same session two or
+four cycles behind sees the first one's result.
+
+Context word layout per session (address = session):
+
+================  ==========================  ======================================
+macros            bits                        field
+================  ==========================  ======================================
+ctx_rx_salt0..2   192                         receive salt gen 0 [95:0], gen 1 [191:96]
+ctx_tx_salt0..2   192                         transmit salt gen 0 [95:0], gen 1 [191:96]
+ctx_bitmap        64                          receive window bitmap B
+ctx_highest       64                          receive highest number H
+ctx_transmit      64                          transmit number T
+ctx_state         64                          slot valid bits [3:0], spare [63:4]
+================  ==========================  ======================================
+
+The key store's 16 macros are four sets (receive gen 0, receive gen 1,
+transmit gen 0, transmit gen 1) of four, so a 256-bit key is one read. Key and
+salt read data are registered next to the macros and again before the shared
+key bus. While ``test_mode`` is 1 the read data is forced to zero.
