@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second review of the
+plan added cases R2-1 to R2-6. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. A row
+whose cover is not yet run says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Transmit counters on single-port macros: wrap frames of one session a
+       few beats apart read the counter before the previous write, so two
+       messages get the same number and the same nonce under one key.
+     - critical
+     - One read-check-write pipeline for all context macros, reads on even
+       cycles and writes three cycles later on odd cycles, with forwarding
+       from the write stage into the read-data register and the check stage.
+     - Murphi pipeline model; bench run ``same_session`` (back-to-back
+       minimum wraps of one session and of alternating sessions, no number
+       repeats).
+   * - DR-2
+     - The window read at the header lets a duplicate through while the first
+       copy commits; a forged record ahead of a genuine one shuts it out; a
+       message dropped mid-way never frees its entry.
+     - high
+     - Window decided at commit after the tag passes; a record dropped before
+       its tag ends as a failed record and frees its space and entry.
+     - Murphi message model; bench runs ``replay`` (duplicates 0 to 6 cycles
+       apart, forged ahead of genuine) and ``framing`` (100 broken messages,
+       then traffic).
+   * - DR-3
+     - A queued record of generation 0 runs under a generation-2 key loaded
+       into the same slot after a retire.
+     - high
+     - In-flight (key-in-use) table from header check to verdict;
+       configuration writes to that session wait.
+     - Bench run ``key_update``.
+   * - DR-4
+     - State word without write mask: a configuration write and a commit of
+       one session interleave and one update is lost.
+     - medium
+     - All writers pass through the one pipeline, so writes to a word are
+       ordered.
+     - Murphi pipeline model; bench run ``config`` (retire in the cycles of a
+       commit).
+   * - DR-5
+     - In-order release across lanes stalls short records behind a long one;
+       with ``tr_out_tready`` low, wrapped records fill the hold buffer and
+       unwrapping stops.
+     - high
+     - Separate wrap and unwrap rings, space reserved at dispatch, per-session
+       order only, separate in-flight limits per direction (R2-5).
+     - Bench runs ``workload`` (``block_cycles``) and ``backpressure``
+       (``tr_out_tready`` low for 5,000 cycles).
+   * - DR-6
+     - Scan shift during traffic reads out keys and ChaCha20 state.
+     - high
+     - Key and salt read data forced to zero in test mode; key-holding
+       registers cleared when ``test_mode`` rises, before the internal scan
+       enable can rise.
+     - Gate-level scan shift simulation (not yet built).
+   * - DR-7
+     - ``tready`` from a flop with synchronous reset still reads 1 at the
+       first edge of a reset, so a beat is taken while the logic is cleared.
+     - medium
+     - ``tready`` and ``tvalid`` gated after their flops with the
+       asynchronously asserted reset; reset ORed into clock-gate enables.
+     - Bench run ``resets`` with an assertion that no handshake completes in
+       reset; gate-level runs from random starts (sign-off gate simulation).
+   * - DR-8
+     - Macro columns along the north and south edges need about 814 um of
+       edge against 380 to 460 um available; utilization was undefined.
+     - high
+     - Columns about 210 um tall, mirrored in pairs, ordered by data flow;
+       utilization defined over the core left free by macros, halos and
+       channels; the sign-off figure reported beside it.
+     - First floorplan run and the floorplan check in CI.
+   * - DR-9
+     - Checkerboard bumps with one feed point each give about 6% drop
+       against 3%.
+     - high
+     - Each rail on its own 50 um bump grid offset by 25 um, pad footprints
+       as feed points, wide M8 and M9 straps under every bump row.
+     - Grid-only drop estimate at the first floorplan; sign-off ``ir``.
+   * - DR-10
+     - A Poly1305 cycle with array, fold and carry-propagate add is about
+       880 ps, and four arrays in SLVT break the 35% cap.
+     - high
+     - Seven cycles a block, each step in its own cycle, LVT and RVT only.
+     - Placed timing at SS in the trial netlist run; SLVT count.
+   * - DR-11
+     - With block 0 left out of the count, 1,024-byte records give 43.6
+       cycles a payload block against 41.0.
+     - medium
+     - ``block_cycles`` counts every block, block 0 included, from the record
+       lengths seen at the ports.
+     - Bench run ``workload`` printing ``FIGURE block_cycles``.
+   * - DR-12
+     - The cell ceiling of 160,000 passes a 150,000-cell synthesis, and hold
+       repair at the macro inputs was missing from the estimate.
+     - medium
+     - No change to the ceiling; the lane count sets the size near 80,000,
+       and 3,000 cells are budgeted for macro input hold.
+     - Cell count at the first synthesis; hold at FF in the first full pass.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A received record whose key was already loaded commits after its
+       session was closed and reopened, or after its key was retired, and
+       moves the new session's window far ahead.
+     - high
+     - A receive entry stays in the in-flight table until its verdict, and
+       configuration writes to the session's key, salt, state or window wait
+       for it.
+     - Murphi message model; bench run ``key_update`` (reopen a session while
+       a long record of it is in a lane).
+   * - R2-2
+     - Short records on other lanes overtake a long one without limit, so the
+       long one falls out of the window (or, under the first ECO, an old-key
+       record is lost in an ordinary key update).
+     - high
+     - Records of one session and direction are committed or released in
+       arrival order.
+     - Bench run ``ordering``.
+   * - R2-3
+     - An unfinished transport message blocks its lane, and a reply queued
+       behind it never leaves.
+     - high
+     - An open message is dropped after TIMEOUT cycles without a packet, and
+       no record is dispatched to a lane whose newest record is still
+       arriving.
+     - Bench run ``ordering`` (first packet only, then wraps).
+   * - R2-4
+     - Steady received traffic keeps the in-flight table naming a slot, so a
+       retire waits for ever and blocks ``mg_in``.
+     - medium
+     - While a configuration write waits, new header checks and wrap requests
+       of that session and direction are held.
+     - Bench run ``config``; Murphi message model (deadlock).
+   * - R2-5
+     - One shared limit of 32 records lets finished wraps behind a stalled
+       ``tr_out`` hold every place, so unwrapping stops.
+     - high
+     - Each direction has its own limit of 16.
+     - Bench run ``backpressure`` (16 small wraps behind a stalled
+       ``tr_out`` while received records flow).
+   * - R2-6
+     - A 1,024-byte wrap takes 66 of the 128-word wrap ring, so the next one
+       can't be dispatched while the first runs, and the lane idles.
+     - medium
+     - The largest payload is 992 bytes, so a wrapped record is 64 words and
+       two fit in the ring.
+     - Bench run ``workload`` with 992-byte wraps.
