@@ -113,35 +113,88 @@ to 16.
 Control boundary
 ----------------
 
-================================  ====  ==================================================
-signal                            dir   meaning
-================================  ====  ==================================================
-busy                              out   reset sweep running, inputs hold tready low
-rx_check_valid/ready              in    header check: session, gen
-rx_check_done                     out   pulse: ok (slot valid, entry allocated), id
-rx_abort_valid, rx_abort_id       in    a dispatched receive record was dropped mid-way;
-                                        its verdict is discard, the window is untouched
-tx_check_valid/ready              in    wrap request: session, gen
-tx_check_done                     out   pulse: status 0 ok, 1 slot, 2 exhausted; seq; id
-cfg_valid/ready                   in    write, object, selector, session, data 256,
-                                        length_ok
-cfg_rsp_valid/ready               out   status, read data 128, echo of write, object,
-                                        selector, session
-lanes' key_req/key_rsp            both  key and salt loads, see the lane boundary
-lanes' wrap_done/unwrap_done      both  verdicts, see the lane boundary
-wrap_order_valid/ready, lane      out   lane of each released wrap, in release order
-unwrap_order_valid/ready, lane    out   lane of each released unwrap, in release order
-events                            in    one-cycle pulses: framing, header, timeout,
-                                        length, descriptor, dropped, refused
-timeout_cycles                    out   the TIMEOUT register
-mg_irq                            out   from a flop
-================================  ====  ==================================================
+``smse_control`` takes ``LANES`` and ``LANE_BITS`` from ``smse_pkg``. Per-lane
+signals are packed arrays indexed by lane (``[LANES-1:0]``, and
+``[LANES-1:0][4:0]`` for ids). A handshake ``*_valid``/``*_ready`` completes on
+an edge where both are 1; ``valid`` and its fields must hold until then, and
+``ready`` may depend on ``valid``. The ``*_done`` outputs are one-cycle pulses.
+
+==========================  ====  ======  ===================================================
+signal                      dir   bits    meaning
+==========================  ====  ======  ===================================================
+test_mode                   in    1       forces key and salt read data to zero
+key_clear                   in    1       clears the key field, key bus and salt bus registers
+busy                        out   1       reset sweep running, inputs hold tready low
+rx_check_valid/ready        in    1       header check of a received record
+rx_check_session            in    8
+rx_check_gen                in    1
+rx_check_seq                in    64      sequence number, kept in the entry for the commit
+rx_check_done               out   1       pulse, three cycles after the handshake at the
+                                          earliest
+rx_check_ok                 out   1       with done: slot valid, entry allocated; 0 sets
+                                          SESSION
+rx_check_id                 out   5       with done: bit 4 = 0, bits 3..0 the entry
+rx_abort_valid              in    1       a dispatched receive record was dropped mid-way;
+                                          its verdict is discard, the window is untouched
+rx_abort_id                 in    5
+tx_check_valid/ready        in    1       wrap request
+tx_check_session            in    8
+tx_check_gen                in    1
+tx_check_done               out   1       pulse
+tx_check_status             out   2       with done: 0 ok, 1 slot not valid, 2 exhausted
+tx_check_seq                out   64      with done: the number taken (status 0)
+tx_check_id                 out   5       with done: bit 4 = 1, bits 3..0 the entry
+cfg_valid/ready             in    1       configuration request; ``cfg_ready`` comes when
+                                          the response is loaded
+cfg_write                   in    1       1 write, 0 read
+cfg_object                  in    8       descriptor byte 6
+cfg_selector                in    8       descriptor byte 7
+cfg_session                 in    8       descriptor byte 1 (register index for 0x10)
+cfg_data                    in    256     write data, byte 0 in [7:0]; held until ready
+cfg_length_ok               in    1       write data length is the object's
+cfg_rsp_valid/ready         out   1       response
+cfg_rsp_status              out   3       0, 3 or 4
+cfg_rsp_data                out   128     read data, value in the low bytes
+cfg_rsp_write               out   1       echo of the request
+cfg_rsp_object              out   8
+cfg_rsp_selector            out   8
+cfg_rsp_session             out   8
+key_req_valid/ready         in    LANES   key and salt load, one outstanding per lane
+key_req_encrypt             in    LANES
+key_req_session             in    8 each
+key_req_gen                 in    LANES
+key_rsp_valid               out   LANES   four cycles after the handshake at the earliest
+key_rsp_key                 out   256     shared by all lanes
+key_rsp_salt                out   96      shared by all lanes
+wrap_done_valid             in    LANES   see the lane boundary
+wrap_done_id                in    5 each
+wrap_done_ready             out   LANES   release
+unwrap_done_valid           in    LANES
+unwrap_done_id              in    5 each
+unwrap_done_tag_ok          in    LANES
+unwrap_done_ready           out   LANES   verdict
+unwrap_done_release         out   LANES   with ready: 1 send, 0 discard
+wrap_order_valid/ready      out   1       lane of each released wrap, in release order
+wrap_order_lane             out   LANE_BITS
+unwrap_order_valid/ready    out   1       lane of each released unwrap, in release order
+unwrap_order_lane           out   LANE_BITS
+event_framing               in    1       one-cycle pulses that set the flag of that name
+event_header                in    1
+event_timeout               in    1
+event_length                in    1
+event_descriptor            in    1
+event_refused               in    1       sets WRAP_REFUSED, for every refused request
+event_dropped               in    1       counts in DROPPED_MESSAGES
+timeout_cycles              out   16      the TIMEOUT register
+mg_irq                      out   1       from a flop
+==========================  ====  ======  ===================================================
 
 An id's bit 4 is the direction and bits 3 to 0 the entry in that direction's
 in-flight table (16 entries). Entries are allocated in arrival order. An entry
 is freed at its verdict, so the key-in-use table and the in-flight table are
 the same table, and a configuration write to a session waits for that
-session's entries in the affected direction.
+session's entries in the affected direction. SESSION, TAG and the four record
+counters are set inside the unit. Every other flag comes from its event pulse.
 
 Context pipeline
 ----------------
@@ -152,8 +205,10 @@ transmit count, configuration read or write, sweep write) enters at the read
 stage. Reads issue on even cycles, and the write of that operation issues
 three cycles later, on an odd cycle, so a read never meets a write on a
 port. The write stage forwards its session and value into the read-data
-register and into the check stage, so an operation on the same session two or
-four cycles behind sees the first one's result.
+register, so an operation on the same session two cycles behind sees the first
+one's result. One four cycles behind reads the macro after the write. The key
+macros run one cycle later (reads on odd cycles, writes on even ones), behind
+a register stage of their own next to the key store.
 
 Context word layout per session (address = session):
 

@@ -2,6 +2,7 @@ package smse_pkg;
 
   // sizing
   localparam int LANES = 4;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int SESSIONS = 256;
 
   // scan chains, clk_dp chains first
