@@ -1,0 +1,153 @@
+// Transport receive: tr_in slice, packet checks and record assembly
+module smse_rx (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         busy,
+
+  // tr_in port
+  input  logic [127:0] tr_in_tdata,
+  input  logic [15:0]  tr_in_tkeep,
+  input  logic         tr_in_tlast,
+  input  logic         tr_in_tvalid,
+  output logic         tr_in_tready,
+
+  input  logic [15:0]  timeout_cycles,
+
+  // header check and abort
+  output logic         check_valid,
+  input  logic         check_ready,
+  output logic [7:0]   check_session,
+  output logic         check_gen,
+  output logic [63:0]  check_seq,
+  input  logic         check_done,
+  input  logic         check_ok,
+  input  logic [4:0]   check_id,
+  output logic         abort_valid,
+  output logic [4:0]   abort_id,
+
+  // job and words to the dispatcher
+  output logic         job_valid,
+  input  logic         job_ready,
+  output logic [4:0]   job_id,
+  output logic [7:0]   job_session,
+  output logic         job_gen,
+  output logic [63:0]  job_seq,
+  output logic [9:0]   job_length,
+  output logic [19:0]  job_meta,
+  output logic         word_valid,
+  input  logic         word_ready,
+  output logic [127:0] word_data,
+
+  // flag pulses
+  output logic         event_framing,
+  output logic         event_header,
+  output logic         event_timeout,
+  output logic         event_length,
+  output logic         event_dropped
+);
+
+  // input slice
+  logic         slice_ready;
+  logic         beat_valid;
+  logic         beat_ready;
+  logic [144:0] beat;
+
+  smse_rx_slice #(
+    .WIDTH (145)
+  ) u_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .hold      (busy),
+    .in_valid  (tr_in_tvalid),
+    .in_ready  (slice_ready),
+    .in_data   ({tr_in_tlast, tr_in_tkeep, tr_in_tdata}),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
+    .out_data  (beat)
+  );
+
+  // no beat is taken on any edge while the reset is asserted
+  assign tr_in_tready = slice_ready && !rst;
+
+  // packets
+  logic         packet_word_valid;
+  logic [127:0] packet_word_data;
+  logic         packet_word_pop;
+  logic         desc_valid;
+  logic         desc_take;
+  logic         desc_drop;
+  logic         desc_start;
+  logic         desc_accept;
+  logic         desc_eom;
+  logic [6:0]   desc_bytes;
+  logic [2:0]   desc_words;
+  logic [19:0]  desc_meta;
+
+  smse_rx_packet u_packet (
+    .clk            (clk),
+    .rst            (rst),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_data      (beat[127:0]),
+    .beat_keep      (beat[143:128]),
+    .beat_last      (beat[144]),
+    .timeout_cycles (timeout_cycles),
+    .word_valid     (packet_word_valid),
+    .word_data      (packet_word_data),
+    .word_pop       (packet_word_pop),
+    .desc_valid     (desc_valid),
+    .desc_take      (desc_take),
+    .desc_drop      (desc_drop),
+    .desc_start     (desc_start),
+    .desc_accept    (desc_accept),
+    .desc_eom       (desc_eom),
+    .desc_bytes     (desc_bytes),
+    .desc_words     (desc_words),
+    .desc_meta      (desc_meta),
+    .event_framing  (event_framing),
+    .event_timeout  (event_timeout)
+  );
+
+  // records
+  smse_rx_message u_message (
+    .clk           (clk),
+    .rst           (rst),
+    .word_valid    (packet_word_valid),
+    .word_data     (packet_word_data),
+    .word_pop      (packet_word_pop),
+    .desc_valid    (desc_valid),
+    .desc_take     (desc_take),
+    .desc_drop     (desc_drop),
+    .desc_start    (desc_start),
+    .desc_accept   (desc_accept),
+    .desc_eom      (desc_eom),
+    .desc_bytes    (desc_bytes),
+    .desc_words    (desc_words),
+    .desc_meta     (desc_meta),
+    .check_valid   (check_valid),
+    .check_ready   (check_ready),
+    .check_session (check_session),
+    .check_gen     (check_gen),
+    .check_seq     (check_seq),
+    .check_done    (check_done),
+    .check_ok      (check_ok),
+    .check_id      (check_id),
+    .abort_valid   (abort_valid),
+    .abort_id      (abort_id),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_id        (job_id),
+    .job_session   (job_session),
+    .job_gen       (job_gen),
+    .job_seq       (job_seq),
+    .job_length    (job_length),
+    .job_meta      (job_meta),
+    .out_valid     (word_valid),
+    .out_ready     (word_ready),
+    .out_data      (word_data),
+    .event_header  (event_header),
+    .event_length  (event_length),
+    .event_dropped (event_dropped)
+  );
+
+endmodule

@@ -1,0 +1,285 @@
+// Transport transmit: released wrap records to MCTP packets on tr_out.
+// The lane of each released record comes from the control unit in release
+// order, and that lane's words are read into a slice. The tag is first moved
+// up against the last ciphertext byte, so the record becomes a plain byte
+// stream, which is then cut into 64-byte packets behind a 4-byte transport
+// header, shifting every word by 4 bytes.
+module smse_tx_out
+  import smse_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // release order
+  input  logic                    order_valid,
+  output logic                    order_ready,
+  input  logic [LANE_BITS-1:0]    order_lane,
+
+  // lanes' wrap rings
+  input  logic [LANES-1:0]        wrap_out_valid,
+  output logic [LANES-1:0]        wrap_out_ready,
+  input  logic [LANES-1:0][127:0] wrap_out_data,
+  input  logic [LANES-1:0]        wrap_out_last,
+  input  logic [LANES-1:0][19:0]  wrap_out_meta,
+  input  logic [LANES-1:0][9:0]   wrap_out_length,
+
+  // tr_out port
+  output logic [127:0]            tr_out_tdata,
+  output logic [15:0]             tr_out_tkeep,
+  output logic                    tr_out_tlast,
+  output logic                    tr_out_tvalid,
+  input  logic                    tr_out_tready
+);
+
+  localparam int WORD_WIDTH = 128 + 20 + 10;
+
+  // lane read
+  logic                 reading;
+  logic [LANE_BITS-1:0] lane;
+  logic                 capture_ready;
+  logic                 capture_take;
+
+  assign order_ready = !reading;
+  assign capture_take = reading && wrap_out_valid[lane] && capture_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+    end else if (order_valid && !reading) begin
+      reading <= 1'b1;
+    end else if (capture_take && wrap_out_last[lane]) begin
+      reading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_valid && !reading) begin
+      lane <= order_lane;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      wrap_out_ready[i] = reading && (lane == LANE_BITS'(i)) && capture_ready;
+    end
+  end
+
+  logic                  word_valid;
+  logic                  word_ready;
+  logic [WORD_WIDTH-1:0] word;
+  logic [127:0]          word_data;
+  logic [19:0]           word_meta;
+  logic [9:0]            word_length;
+
+  smse_rx_slice #(
+    .WIDTH (WORD_WIDTH)
+  ) u_capture (
+    .clk       (clk),
+    .rst       (rst),
+    .hold      (1'b0),
+    .in_valid  (reading && wrap_out_valid[lane]),
+    .in_ready  (capture_ready),
+    .in_data   ({wrap_out_length[lane], wrap_out_meta[lane], wrap_out_data[lane]}),
+    .out_valid (word_valid),
+    .out_ready (word_ready),
+    .out_data  (word)
+  );
+
+  assign word_data = word[127:0];
+  assign word_meta = word[147:128];
+  assign word_length = word[157:148];
+
+  // tag placement: message words W0 .. W(P+1), the last with tail bytes
+  logic [6:0]   word_index;
+  logic [5:0]   payload_words;
+  logic [3:0]   tail_bytes;
+  logic [127:0] held_word;
+  logic         spill_pending;
+  logic [127:0] spill_word;
+
+  logic         message_valid;
+  logic         message_ready;
+  logic [127:0] message_data;
+  logic         message_first;
+  logic [19:0]  message_meta;
+  logic [9:0]   message_length;
+
+  logic [9:0]   length_words_raw;
+  logic         is_header;
+  logic         is_tail_payload;
+  logic         is_tag;
+  logic [255:0] tag_shifted;
+  logic         message_free;
+
+  assign length_words_raw = word_length + 10'd15;
+  assign is_header = (word_index == 7'd0);
+  assign is_tail_payload = !is_header && (word_index[5:0] == payload_words) && (tail_bytes != 4'd0);
+  assign is_tag = !is_header && (word_index[5:0] == payload_words + 6'd1);
+  assign tag_shifted = {word_data, 128'd0} >> {(5'd16 - {1'b0, tail_bytes}), 3'd0};
+  assign message_free = !message_valid || message_ready;
+
+  // the last ciphertext word waits for the tag; the spill word takes a cycle
+  assign word_ready = !spill_pending && (is_tail_payload || message_free);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_index <= 7'd0;
+      spill_pending <= 1'b0;
+      message_valid <= 1'b0;
+    end else begin
+      if (message_ready) begin
+        message_valid <= 1'b0;
+      end
+      if (spill_pending) begin
+        if (message_free) begin
+          message_valid <= 1'b1;
+          spill_pending <= 1'b0;
+        end
+      end else if (word_valid && word_ready) begin
+        word_index <= is_tag ? 7'd0 : (word_index + 7'd1);
+        if (!is_tail_payload) begin
+          message_valid <= 1'b1;
+        end
+        if (is_tag && (tail_bytes != 4'd0)) begin
+          spill_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_pending) begin
+      if (message_free) begin
+        message_data <= spill_word;
+        message_first <= 1'b0;
+      end
+    end else if (word_valid && word_ready) begin
+      if (is_header) begin
+        payload_words <= length_words_raw[9:4];
+        tail_bytes <= word_length[3:0];
+        message_meta <= word_meta;
+        message_length <= word_length;
+      end
+      if (is_tail_payload) begin
+        held_word <= word_data;
+      end
+      if (!is_tail_payload) begin
+        message_first <= is_header;
+        if (is_tag && (tail_bytes != 4'd0)) begin
+          message_data <= held_word | tag_shifted[127:0];
+        end else begin
+          message_data <= word_data;
+        end
+      end
+      if (is_tag) begin
+        spill_word <= tag_shifted[255:128];
+      end
+    end
+  end
+
+  // packets: 64 payload bytes each but the last, 4-byte header in front
+  logic [10:0] remaining;
+  logic [2:0]  beat_index;
+  logic [31:0] prev_top;
+  logic [1:0]  packet_seq;
+  logic [19:0] meta;
+
+  logic [10:0] message_bytes;
+  logic [6:0]  packet_bytes;
+  logic        packet_eom;
+  logic [6:0]  packet_total;
+  logic [2:0]  packet_words;
+  logic [2:0]  packet_beats;
+  logic        beat_needs_word;
+  logic        beat_last;
+  logic [6:0]  beat_bytes;
+  logic [31:0] header;
+
+  assign message_bytes = ((beat_index == 3'd0) && message_first) ? ({1'b0, message_length} + 11'd32) : remaining;
+  assign packet_eom = (message_bytes <= 11'd64);
+  assign packet_bytes = packet_eom ? message_bytes[6:0] : 7'd64;
+  assign packet_total = packet_bytes + 7'd4;
+  assign packet_words = 3'((packet_bytes + 7'd15) >> 4);
+  assign packet_beats = 3'((packet_total + 7'd15) >> 4);
+  assign beat_needs_word = (beat_index < packet_words);
+  assign beat_last = (beat_index + 3'd1 == packet_beats);
+  assign beat_bytes = packet_total - {beat_index, 4'd0};
+  assign header = {message_first, packet_eom, packet_seq, (message_first ? message_meta[3:0] : meta[3:0]),
+                   (message_first ? message_meta[11:4] : meta[11:4]), (message_first ? message_meta[19:12] : meta[19:12]), 8'h01};
+
+  logic         out_ready;
+  logic         beat_push;
+  logic [127:0] beat_data;
+  logic [15:0]  beat_keep;
+
+  assign beat_push = out_ready && (!beat_needs_word || message_valid);
+  assign message_ready = beat_push && beat_needs_word;
+
+  always_comb begin
+    if (beat_index == 3'd0) begin
+      beat_data = {message_data[95:0], header};
+    end else if (beat_needs_word) begin
+      beat_data = {message_data[95:0], prev_top};
+    end else begin
+      beat_data = {96'd0, prev_top};
+    end
+    for (int i = 0; i < 16; i++) begin
+      beat_keep[i] = !beat_last || (7'(i) < beat_bytes);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_index <= 3'd0;
+      packet_seq <= 2'd0;
+    end else if (beat_push) begin
+      if (beat_last) begin
+        beat_index <= 3'd0;
+        packet_seq <= packet_eom ? 2'd0 : (packet_seq + 2'd1);
+      end else begin
+        beat_index <= beat_index + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
+      if (beat_needs_word) begin
+        prev_top <= message_data[127:96];
+      end
+      if (beat_last) begin
+        remaining <= message_bytes - 11'd64;
+      end else if (beat_index == 3'd0) begin
+        remaining <= message_bytes;
+      end
+      if (message_first && (beat_index == 3'd0)) begin
+        meta <= message_meta;
+      end
+    end
+  end
+
+  // output slice
+  logic         out_valid;
+  logic [144:0] out_beat;
+
+  smse_rx_slice #(
+    .WIDTH (145)
+  ) u_out (
+    .clk       (clk),
+    .rst       (rst),
+    .hold      (1'b0),
+    .in_valid  (beat_push),
+    .in_ready  (out_ready),
+    .in_data   ({beat_last, beat_keep, beat_data}),
+    .out_valid (out_valid),
+    .out_ready (tr_out_tready),
+    .out_data  (out_beat)
+  );
+
+  // no beat leaves on any edge while the reset is asserted
+  assign tr_out_tvalid = out_valid && !rst;
+  assign tr_out_tdata = out_beat[127:0];
+  assign tr_out_tkeep = out_beat[143:128];
+  assign tr_out_tlast = out_beat[144];
+
+endmodule
