@@ -1,6 +1,7 @@
 # Tool commands and recipes, included by the top Makefile
 
 SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 SIM = poppy sim
 EQUIV = eqcheck
@@ -9,8 +10,8 @@ EQUIV = eqcheck
 # gatesyn takes its settings from the environment that the Makefile exports.
 define synthesize
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(SDC_FUNC) \
-	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/counts.txt
 endef
