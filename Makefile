@@ -1,0 +1,160 @@
+# smse: synthesis, layout and checks; every result goes under build/
+
+TOP = smse
+THREADS ?= 8
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth flow early equiv bench signoff signoff-run model test floorplan-check versions clean FORCE
+all: synth
+
+# kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+VTS = RVT LVT SLVT
+MACROS = fakeram_256x64 fakeram_256x128
+
+# Liberty of one corner: the cells of every threshold, then the macros, whose only view is
+# the typical one.
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_SLOW = $(strip $(call corner_libs,SS))
+LIB_TYPICAL = $(strip $(call corner_libs,TT))
+LIB_FAST = $(strip $(call corner_libs,FF))
+LEF_TECH = $(LEF_DIR)/asap7_tech_1x_201209.lef
+LEF_CELLS = $(foreach tag,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+LEF_MACROS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Cells that neither synthesis nor layout may use: the platform's weak sizes, and the flops
+# that have no scan twin. Synthesis also leaves out the scan flops, which come in at the floorplan.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4*
+
+# design
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/smse_func.sdc
+SHIFT_SDC = constraints/smse_shift.sdc
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+PNR_DIR = build/pnr
+EQUIV_DIR = build/equiv
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+# What CI runs, in order; included makefiles may add their own checks.
+CI_STEPS = bench synth flow early equiv floorplan-check
+
+# Stage scripts read these.
+export TOP THREADS FLOW_HOME PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST LEF_TECH LEF_CELLS LEF_MACROS
+export DONT_USE FUNC_SDC SHIFT_SDC PNR_DIR
+export NETLIST = $(SYNTH_NETLIST)
+
+include tools/tools.mk
+
+# content stamps
+# A stage depends on build/stamps/NAME.sha256, which holds the sums of INPUTS_NAME and the
+# words of SETTINGS_NAME, and is rewritten only when these change. So a fresh checkout, whose
+# files all have new dates, rebuilds nothing that is already built from the same content.
+STAMP_DIR = build/stamps
+.SECONDEXPANSION:
+$(STAMP_DIR)/%.sha256: FORCE | $$(INPUTS_$$*)
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@echo '$(SETTINGS_$*)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# synthesis
+INPUTS_synth = design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SETTINGS_synth = $(DONT_USE) $(LIB_SLOW) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL) > $(SYNTH_DIR)/files.f
+	$(synthesize)
+
+# place and route
+# flow/stages.mk holds the stage rules. It sets FLOW_LAST (the last stage that the flow runs),
+# PLACED_DEF (for the early sign-off and the floorplan check), EQUIV_NETLIST (the last
+# netlist) and FLOW_FINAL (what sign-off reads).
+FLOW_LAST ?=
+PLACED_DEF ?=
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_FINAL ?=
+-include flow/stages.mk
+
+ifeq ($(wildcard flow/stages.mk),)
+floorplan place cts route final:
+	@echo "flow/stages.mk is not in this checkout, so the layout stages can't run"; exit 1
+endif
+
+flow: $(if $(FLOW_LAST),$(FLOW_LAST),no-flow)
+
+no-flow:
+	@echo "no layout stage is defined (FLOW_LAST in flow/stages.mk)"; exit 1
+
+FLOORPLAN_CHECK_ARGS ?= $(PLACED_DEF)
+
+floorplan-check: $(PLACED_DEF)
+	@test -f flow/check_floorplan.py || { echo "flow/check_floorplan.py is not in this checkout"; exit 1; }
+	@test -n "$(PLACED_DEF)" || { echo "no placed DEF is defined (PLACED_DEF in flow/stages.mk)"; exit 1; }
+	$(PYTHON) flow/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
+
+# equivalence of the last netlist with the RTL
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(equivalence)
+
+# sign-off
+EARLY_DATABASE = $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+early: $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
+
+# The project's own checks add their targets to OWN_CHECKS.
+OWN_CHECKS ?=
+
+signoff: signoff-run $(OWN_CHECKS)
+
+signoff-run: $(SYNTH_NETLIST) $(FLOW_FINAL)
+	signoff run $(SIGNOFF_CONFIG)
+
+# protocol models, outside CI
+-include model/model.mk
+
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model/model.mk is not in this checkout"; exit 1
+endif
+
+# CI
+# Each step runs on its own, so one failure does not hide the others.
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
