@@ -1,0 +1,227 @@
+# Layout settings shared by every stage of the smse flow
+
+set design smse
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+# inputs and checkpoints
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set pnr_dir [env_or PNR_DIR $project_dir/build/pnr]
+set report_dir $pnr_dir/reports
+set netlist [env_or SYNTH_NETLIST $project_dir/build/synth/smse.v]
+set func_sdc [env_or SDC_FUNC $project_dir/constraints/smse_func.sdc]
+set threads [env_or THREADS 8]
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+file mkdir $pnr_dir $report_dir
+
+# ---------------------------------------------------------------- libraries
+
+set tech_lef [env_or LEF_TECH $platform_dir/lef/asap7_tech_1x_201209.lef]
+set cell_lefs [env_or LEF_CELLS [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_lefs [env_or LEF_MACROS [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram_256x128.lef]]
+
+# slow corner (SS, 0.63 V, 100 C); the SRAM views are typical only and load last
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]]
+  }
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+set slow_libs [env_or LIB_SLOW $slow_libs]
+
+# cells that layout may not add: the platform's weak sizes and flops without a scan twin
+set dont_use [env_or DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4*}]
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# ---------------------------------------------------------------- floorplan
+
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# Utilization counts standard cells and taps over the row area that the
+# macros and their halos leave free. Scan flops are in it, so the floorplan
+# adds the area that the scan swap will add before it sizes the core.
+set util_target 0.56
+set util_tolerance 0.0025
+
+# core height over width, 4:3 wide
+set aspect 0.75
+
+# ring of die around the core, wide enough for the pin shapes
+set core_margin 1.08
+
+# The halo keeps rows off the macro edge, so pin access on M4 and the macro
+# grid's vias have room. Back-to-back columns abut and share no rows.
+set macro_halo 2.0
+
+# macros stack at a whole number of rows (42 um is 155.6 rows)
+set macro_pitch(fakeram_256x64) [expr {156 * $row_height}]
+set macro_pitch(fakeram_256x128) [expr {312 * $row_height}]
+
+# Macro groups, found by master and instance name. The groups' counts are
+# fixed by the architecture, and the floorplan stops if any count differs.
+set macro_group(context) {fakeram_256x64 {(^|[./])u_control[./].*ctx} 10}
+set macro_group(key) {fakeram_256x64 {(^|[./])u_control[./].*key} 16}
+set macro_group(lane) {fakeram_256x128 {(^|[./])u_lane\\?\[([0-9]+)\\?\]} 8}
+
+# Within a group, macros go in this order of name fragments: the context
+# pipeline's own words first, nearest the transport side, then the salts,
+# which travel with the keys; the key sets in turn.
+set macro_order(context) {bitmap highest state transmit rx_salt tx_salt}
+set macro_order(key) {rx0 rx1 tx0 tx1}
+
+# Columns from west to east. Each entry is the column name, the macros that
+# it stacks from south to north, and the side its pins face. Pairs face one
+# shared channel. The context pair sits next to the transport front end, the
+# key pair next to the management front end. 26 macros of 256x64 do not fill
+# five columns of five plus one in each lane column, so the key store keeps
+# its last macro on top of the lane 3 column, next to the key field.
+set columns {
+  ctx_west  {context 0 5}          east
+  ctx_east  {context 5 5}          west
+  lane0     {lane 0 2}             east
+  lane1     {lane 1 2}             west
+  lane2     {lane 2 2}             east
+  lane3     {lane 3 2 key 15 1}    west
+  key_west  {key 10 5}             east
+  key_mid   {key 5 5}              west
+  key_east  {key 0 5}              east
+}
+
+# the pass-through window, centred on the die between lane 1 and lane 2
+set window_width 64.0
+set window_after_column lane1
+
+# Logic strips and channels share the width that the columns and the window
+# leave, weighted by the cells each is expected to hold (thousands of cells
+# of the architecture's estimates, with the read registers and SRAM hold
+# cells counted in the channel next to the pins).
+set strip_weight {
+  west_edge       10
+  ctx_west:ctx_east 8
+  lane0:lane1     12
+  lane2:lane3     12
+  key_west:key_mid 6
+  east_edge       6
+}
+
+# pass-through stage regions, 4 um inside the 20 um bound of the placement rule
+set stage_depth 16.0
+set stage_bound 20.0
+
+# ---------------------------------------------------------------- pins
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Each pass-through bit takes one slot: n2s bits on M5, s2n bits on M7, so
+# the input and output of a bit stand at one x on opposite edges.
+set dp_width 312
+set dp_pin_pitch 0.192
+
+# keep pins away from the die corners
+set pin_corner_keepout 6.0
+
+# ---------------------------------------------------------------- power
+
+set supply_net VDD
+set ground_net VSS
+set supply_volts_typical 0.70
+
+# Bumps of each rail on a 50 um grid, VDD offset from VSS by 25 um in x and y.
+# Each bump lands on a pad of about 16 um, which sits over a bundle of three
+# 2 um straps on M9 and M8 (2 um is the widest M8 allows). pdngen drops
+# straps of one bundle that stand closer than 6 um, so the bundle keeps to
+# three.
+set bump_pitch 50.0
+set bump_offset(VSS) {25.0 25.0}
+set bump_offset(VDD) {50.0 50.0}
+set bump_pad 16.0
+set bundle_width 2.0
+set bundle_pitch 6.0
+set bundle_count 3
+
+# layer resistance for M8 and M9, which the platform leaves at zero
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# macro powers for the drop estimate, in watts
+set macro_power(fakeram_256x64) 3.0e-3
+set macro_power(fakeram_256x128) 5.0e-3
+
+# ---------------------------------------------------------------- scan
+
+# ASAP7 scan flops have only QN, as the plain flops have, so the swap keeps
+# each flop's output polarity and only the chain itself inverts per stage.
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_exclude {(^|[./])u_(core|dp)_reset[./]}
+
+# The first of these nets that exists feeds every SE pin: the internal enable
+# from the test controller, or the port in a netlist without one.
+set scan_enable_nets {scan_enable_core scan_en}
+
+# a register is a cell with a clock pin and a Q or QN output
+proc is_sequential {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    lappend pins [$mterm getName]
+  }
+  return [expr {[lsearch $pins CLK] >= 0 && ([lsearch $pins QN] >= 0 || [lsearch $pins Q] >= 0)}]
+}
+
+proc package_constant {name} {
+  set file [open $::project_dir/rtl/smse_pkg.sv]
+  set text [read $file]
+  close $file
+  if {![regexp "localparam int $name = (\[0-9\]+);" $text -> value]} {
+    error "smse_pkg.sv has no constant $name"
+  }
+  return $value
+}
+set scan_dp_chains [package_constant SCAN_DP_CHAINS]
+set scan_core_chains [package_constant SCAN_CORE_CHAINS]
+
+# ---------------------------------------------------------------- placement
+
+set route_layer_min M2
+set route_layer_max M7
+set clock_layer_min M4
+set place_density 0.62
+set tap_distance 25
+
+# spare islands for the two ECOs, next to the context commit and configuration logic
+set spare_islands {
+  commit {(^|[./])u_control[./].*commit}
+  config {(^|[./])u_control[./].*cfg}
+}
+set spare_cells {
+  NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 4 AOI22x1 4 OAI22x1 4 XOR2x1 2 AND2x2 2 OR2x2 2 MAJx2 2
+}
+set spare_flops 4
