@@ -126,9 +126,9 @@ module smse_lane_mac (
 
   assign fin_valid = phase == FINISH;
 
-  // The tag of an unwrap is compared as the tag word comes out of the SRAM.
-  assign tag_match = read_data == tag;
-  assign finish = (phase == TAG) & tag_valid & (record_encrypt | pending);
+  // The tag word of an unwrap is registered before the compare, to keep the SRAM read short.
+  assign tag_match = word == tag;
+  assign finish = (phase == TAG) & tag_valid & (record_encrypt | full);
   assign tag_ready = finish;
 
   // reassembly reads, one ahead of the Poly1305 unit
@@ -136,7 +136,7 @@ module smse_lane_mac (
     if (phase == STREAM) begin
       read_request = (reads_left != 6'd0) & !pending & (!full | emit);
     end else if (phase == TAG) begin
-      read_request = !record_encrypt & tag_valid & !pending;
+      read_request = !record_encrypt & tag_valid & !pending & !full;
     end else begin
       read_request = 1'b0;
     end
@@ -218,7 +218,7 @@ module smse_lane_mac (
     end else begin
       ks_take <= (key_take & key_ready) | (emit & payload & ((ks_index == 2'd3) | last_item));
       pending <= read_grant;
-      full <= (full & !emit) | (pending & (phase == STREAM));
+      full <= (full & !emit & !finish) | pending;
     end
   end
 
@@ -227,7 +227,7 @@ module smse_lane_mac (
   // word register
   smse_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (rst | (pending & (phase == STREAM))),
+    .enable      (rst | pending),
     .test_enable (test_enable),
     .gclk        (word_clk)
   );
