@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes lane_vectors.txt, the records of the lane unit testbench.
+"""Writes lane_vectors.txt, the records of the lane unit testbench, or the file named.
 
 The AEAD is the construction of "ChaCha20 and Poly1305 for IETF Protocols"
 (RFC 8439), section 2.8, with the 16-byte record header as the additional
@@ -181,7 +181,8 @@ def main():
     for record in records:
         lines += record
     lines.append("end")
-    OUTPUT.write_text("\n".join(lines) + "\n")
+    output = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else OUTPUT
+    output.write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
