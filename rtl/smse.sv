@@ -413,7 +413,6 @@ module smse
     .rst                 (rst),
     .test_mode           (test_mode),
     .key_clear           (key_clear),
-    .scan_enable_core    (scan_enable_core),
     .busy                (busy),
     .rx_check_valid      (rx_check_valid),
     .rx_check_ready      (rx_check_ready),
