@@ -120,6 +120,19 @@ module smse_lane_ring #(
   assign done_tag_ok = UNWRAP ? head[ENTRY_WIDTH-1] : 1'b1;
   assign verdict = done_valid & done_ready;
 
+  // Only an unwrap can be discarded.
+  if (UNWRAP) begin : g_release
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        release_words <= 1'b0;
+      end else if (verdict) begin
+        release_words <= done_release;
+      end
+    end
+  end else begin : g_no_release
+    assign release_words = 1'b1;
+  end
+
   // stream state
   assign header_words = 6'((11'(read_data[41:32]) + 11'd15) >> 4);
   assign header_landing = pending & header_wanted;
@@ -133,7 +146,6 @@ module smse_lane_ring #(
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      release_words <= 1'b0;
       header_wanted <= 1'b0;
       words_left <= '0;
       pending <= 1'b0;
@@ -155,7 +167,6 @@ module smse_lane_ring #(
       // The word count is 1 until the header tells the rest of the record.
       if (verdict) begin
         active <= 1'b1;
-        release_words <= UNWRAP ? done_release : 1'b1;
         header_wanted <= 1'b1;
         words_left <= 7'd1;
       end else if (header_landing) begin
