@@ -201,7 +201,7 @@ module smse_tx_out
   assign packet_total = packet_bytes + 7'd4;
   assign packet_words = 3'((packet_bytes + 7'd15) >> 4);
   assign packet_beats = 3'((packet_total + 7'd15) >> 4);
-  assign beat_needs_word = (beat_index < packet_words);
+  assign beat_needs_word = (beat_index == 3'd0) || (beat_index < packet_words);
   assign beat_last = (beat_index + 3'd1 == packet_beats);
   assign beat_bytes = packet_total - {beat_index, 4'd0};
   assign header = {message_first, packet_eom, packet_seq, (message_first ? message_meta[3:0] : meta[3:0]),
