@@ -119,12 +119,12 @@ module smse_mg_in
   logic [7:0]  refuse_status;
 
   logic [15:0] in_length;
-  logic [16:0] in_beats_raw;
+  logic [11:0] in_beats;
   logic        in_length_zero;
   logic        last_mismatch;
 
   assign in_length = beat_data[47:32];
-  assign in_beats_raw = {1'b0, in_length} + 17'd15;
+  assign in_beats = 12'(({1'b0, in_length} + 17'd15) >> 4);
   assign in_length_zero = (in_length == 16'd0);
   assign last_mismatch = beat_last != in_length_zero;
 
@@ -307,7 +307,7 @@ module smse_mg_in
       length <= in_length;
       byte6 <= beat_data[55:48];
       byte7 <= beat_data[63:56];
-      beats_expected <= in_beats_raw[15:4];
+      beats_expected <= in_beats;
       refuse_status <= 8'd3;
     end
     if ((state == STATE_CHECK_WAIT) && check_done) begin

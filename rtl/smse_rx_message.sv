@@ -103,11 +103,11 @@ module smse_rx_message
   // header word fields
   logic [15:0] header_length;
   logic        header_ok;
-  logic [9:0]  header_words_raw;
+  logic [5:0]  header_words;
 
   assign header_length = word_data[47:32];
   assign header_ok = (word_data[7:0] == RECORD_TYPE) && (header_length <= 16'(MAX_PAYLOAD));
-  assign header_words_raw = header_length[9:0] + 10'd15;
+  assign header_words = 6'((header_length[9:0] + 10'd15) >> 4);
 
   // payload word with bytes past the length cleared
   logic         last_payload;
@@ -125,13 +125,13 @@ module smse_rx_message
   assign payload_word = word_data & payload_mask;
 
   // tag word, realigned by the payload length
-  logic [255:0] tag_window;
+  logic [127:0] tag_window;
   logic [127:0] tag_word;
   logic         tag_step;
   logic         message_complete;
 
-  assign tag_window = {word_data, prev_word} >> {tail_bytes, 3'd0};
-  assign tag_word = (tail_bytes == 4'd0) ? word_data : tag_window[127:0];
+  assign tag_window = 128'({word_data, prev_word} >> {tail_bytes, 3'd0});
+  assign tag_word = (tail_bytes == 4'd0) ? word_data : tag_window;
   assign tag_step = (word_index == {1'b0, payload_words} + 7'd1);
   assign message_complete = cur_eom && (cur_left == 3'd1) && (cur_tail == tail_bytes);
 
@@ -295,7 +295,7 @@ module smse_rx_message
       if ((phase == PHASE_HEADER) && word_valid) begin
         check_session <= word_data[15:8];
         check_gen <= word_data[16];
-        payload_words <= header_words_raw[9:4];
+        payload_words <= header_words;
         tail_bytes <= header_length[3:0];
         job_length <= header_length[9:0];
         job_seq <= word_data[127:64];

@@ -104,14 +104,14 @@ module smse_tx_out
   logic [19:0]  message_meta;
   logic [9:0]   message_length;
 
-  logic [9:0]   length_words_raw;
+  logic [5:0]   length_words;
   logic         is_header;
   logic         is_tail_payload;
   logic         is_tag;
   logic [255:0] tag_shifted;
   logic         message_free;
 
-  assign length_words_raw = word_length + 10'd15;
+  assign length_words = 6'((word_length + 10'd15) >> 4);
   assign is_header = (word_index == 7'd0);
   assign is_tail_payload = !is_header && (word_index[5:0] == payload_words) && (tail_bytes != 4'd0);
   assign is_tag = !is_header && (word_index[5:0] == payload_words + 6'd1);
@@ -155,7 +155,7 @@ module smse_tx_out
       end
     end else if (word_valid && word_ready) begin
       if (is_header) begin
-        payload_words <= length_words_raw[9:4];
+        payload_words <= length_words;
         tail_bytes <= word_length[3:0];
         message_meta <= word_meta;
         message_length <= word_length;
