@@ -103,7 +103,20 @@ unwrap_out_*        out           valid, ready (in), data 128, last, meta 20, le
 
 A released record's words leave only after its verdict. A discarded unwrap's
 words are freed without leaving. Each done handshake is in job order within
-its ring.
+its ring. A ring reports its next finished record only once the record before
+it has left or been dropped, so a verdict is never taken ahead of the words of
+the previous one.
+
+The lane also has ``clk``, ``rst``, ``key_clear`` and ``scan_enable_core``
+(the test enable of its clock gates). ``job_id`` bit 4 must equal
+``job_encrypt``. A job is taken only while the lane's key shadow is empty, and
+its key request follows one cycle later. Records follow each other without a
+gap when ``key_rsp_valid`` comes at most 38 cycles after the request
+handshake, and 41 cycles later for each further block of the record ahead of
+it. ``in_ready`` can drop for a cycle when the lane reads its reassembly
+buffer while two input words wait. Each credit is a one-cycle pulse in the
+cycle after its word was read by the lane (``in_credit``), left on its output
+or was dropped.
 
 The nonce is formed in the lane: salt bits [31:0] stay, salt bits [95:32] are
 XORed with the sequence number. Block 0 gives the Poly1305 key (r from key
