@@ -31,15 +31,38 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 3.6
 
+# Bump centres: columns and rows every half pitch, alternating VSS and VDD,
+# centred on the die with each pad wholly on it.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set half [expr {$bump_pitch / 2.0}]
+set columns [expr {int(($die_width - $bump_pad) / $half) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $half) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $half) / 2.0}]
+set first_y [expr {($die_height - ($rows - 1) * $half) / 2.0}]
+set bump_file [open $pnr_dir/bumps.txt w]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    if {($column + $row) % 2 == 1} { continue }
+    set net [expr {$column % 2 == 0 ? $ground_net : $supply_net}]
+    puts $bump_file [format "%s %.3f %.3f" $net [expr {$first_x + $column * $half}] [expr {$first_y + $row * $half}]]
+  }
+}
+close $bump_file
+set bump_x($ground_net) $first_x
+set bump_y($ground_net) $first_y
+set bump_x($supply_net) [expr {$first_x + $half}]
+set bump_y($supply_net) [expr {$first_y + $half}]
+
 # Three straps of each rail under every bump row (M8) and column (M9). The
 # pitch of 50 um is the bump pitch of one rail, so each bundle sits under
 # its own rail's pads and the other rail's bundles fall half-way between.
 foreach net [list $ground_net $supply_net] {
-  lassign $bump_offset($net) bump_x bump_y
   for {set strap 0} {$strap < $bundle_count} {incr strap} {
     set shift [expr {($strap - ($bundle_count - 1) / 2.0) * $bundle_pitch}]
-    set offset_x [expr {fmod($bump_x + $shift - $core_lx + $bump_pitch, $bump_pitch)}]
-    set offset_y [expr {fmod($bump_y + $shift - $core_ly + $bump_pitch, $bump_pitch)}]
+    set offset_x [expr {fmod($bump_x($net) + $shift - $core_lx + $bump_pitch, $bump_pitch)}]
+    set offset_y [expr {fmod($bump_y($net) + $shift - $core_ly + $bump_pitch, $bump_pitch)}]
     add_pdn_stripe -grid core -layer M8 -width $bundle_width -pitch $bump_pitch \
       -offset $offset_y -nets $net
     add_pdn_stripe -grid core -layer M9 -width $bundle_width -pitch $bump_pitch \

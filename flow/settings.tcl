@@ -153,13 +153,9 @@ set ground_net VSS
 set supply_volts_typical 0.70
 
 # Bumps of each rail on a 50 um grid, VDD offset from VSS by 25 um in x and y.
-# Each bump lands on a pad of about 16 um, which sits over a bundle of three
-# 2 um straps on M9 and M8 (2 um is the widest M8 allows). pdngen drops
-# straps of one bundle that stand closer than 6 um, so the bundle keeps to
-# three.
+# The pattern is centred on the die, so the outer bump columns and rows sit
+# as far in from the west and east (south and north) edges.
 set bump_pitch 50.0
-set bump_offset(VSS) {25.0 25.0}
-set bump_offset(VDD) {50.0 50.0}
 set bump_pad 16.0
 set bundle_width 2.0
 set bundle_pitch 6.0
@@ -225,3 +221,20 @@ set spare_cells {
   NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 4 AOI22x1 4 OAI22x1 4 XOR2x1 2 AND2x2 2 OR2x2 2 MAJx2 2
 }
 set spare_flops 4
+
+# ---------------------------------------------------------------- drop estimate
+
+# typical corner, as sign-off takes it for power and drop
+set typical_libs {}
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend typical_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib*]]
+  }
+  lappend typical_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+}
+lappend typical_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+set typical_libs [env_or LIB_TYPICAL $typical_libs]
+
+# Logic power before the workload gives activity: every net toggles 0.15 times
+# a cycle, a busy figure for a datapath of adders and XORs.
+set logic_activity 0.15

@@ -1,0 +1,77 @@
+# Layout stages: floorplan, power grid and placement, included by the top Makefile
+#
+# Each stage script reads the previous stage's checkpoint in PNR_DIR and writes
+# its own, as .odb and as .def. The scripts take these variables from the
+# environment that the Makefile exports:
+#
+#   SYNTH_NETLIST   synthesized netlist, read by the floorplan
+#   SDC_FUNC        functional constraints, read by placement and the drop estimate
+#   PNR_DIR         checkpoints; reports go to PNR_DIR/reports
+#   THREADS         threads of each run
+#   PLATFORM_DIR    the kit's flow platform (tracks, wire values)
+#   LIB_SLOW        Liberty of the slow corner, for placement
+#   LIB_TYPICAL     Liberty of the typical corner, for the drop estimate
+#   LEF_TECH, LEF_CELLS, LEF_MACROS, DONT_USE
+#
+# Checkpoints:
+#   1_1_floorplan   outline, macro columns, pass-through regions, rows, taps
+#   1_2_pins        pins
+#   2_1_pdn         power grid (with bumps.txt, the bump centres)
+#   2_2_scan        scan flops swapped in
+#   3_place         placed, stitched and repaired (with 3_place.v)
+
+FLOW_SCRIPTS = flow/settings.tcl rtl/smse_pkg.sv
+
+INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl
+SETTINGS_floorplan = $(LIB_SLOW) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)
+INPUTS_pdn = $(FLOW_SCRIPTS) flow/pdn.tcl flow/scan_swap.tcl
+INPUTS_place = $(FLOW_SCRIPTS) $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl
+SETTINGS_place = $(DONT_USE)
+
+.PHONY: floorplan pdn place floorplan-ir floorplan-check-bad bumps
+
+floorplan: $(PNR_DIR)/1_2_pins.odb
+
+$(PNR_DIR)/1_2_pins.odb: $(STAMP_DIR)/floorplan.sha256 $(SYNTH_NETLIST)
+	mkdir -p $(PNR_DIR)
+	$(call pnr_stage,floorplan)
+	$(call pnr_stage,pins)
+
+pdn: $(PNR_DIR)/2_2_scan.odb
+
+$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/1_2_pins.odb $(STAMP_DIR)/pdn.sha256
+	$(call pnr_stage,pdn)
+	$(call pnr_stage,scan_swap)
+
+place: $(PNR_DIR)/3_place.def
+
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/2_2_scan.odb $(STAMP_DIR)/place.sha256
+	$(call pnr_stage,place)
+
+# drop estimate on the placed floorplan, fed at the bump pads
+floorplan-ir: $(PNR_DIR)/3_place.def flow/bumps.py flow/ir_estimate.tcl
+	$(PYTHON) flow/bumps.py $(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt --vsrc $(PNR_DIR)
+	$(call pnr_stage,ir_estimate)
+	grep -E "^Net|Worstcase IR drop|Percentage drop" $(PNR_DIR)/ir_estimate.log
+
+# sign-off's feed points, for signoff/smse.toml to include
+bumps: $(PNR_DIR)/2_2_scan.odb flow/bumps.py
+	$(PYTHON) flow/bumps.py $(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt --toml signoff/bumps.toml
+
+# picture of the placed layout
+$(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --width 640
+
+# The floorplan check must reject a layout that breaks its rules. It passes
+# here only if the check runs to its summary and reports failures.
+floorplan-check-bad:
+	@mkdir -p $(PNR_DIR)
+	@if $(PYTHON) flow/check_floorplan.py --start tests/cases/floorplan_bad.def \
+	    --placed tests/cases/floorplan_bad.def > $(PNR_DIR)/floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed the bad case"; exit 1; fi
+	@grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(PNR_DIR)/floorplan_bad.log || \
+	  { echo "the floorplan check did not finish on the bad case"; tail -5 $(PNR_DIR)/floorplan_bad.log; exit 1; }
+
+FLOW_LAST = place
+PLACED_DEF = $(PNR_DIR)/3_place.def
+FLOORPLAN_CHECK_ARGS = --start $(PNR_DIR)/2_2_scan.def --placed $(PLACED_DEF)
