@@ -81,7 +81,7 @@ module smse_lane_mac (
   logic [127:0] crossed;
   logic         emit_ready;
   logic         emit;
-  logic         key_take;
+  logic         key_offer;
   logic         tag_match;
   logic         finish;
 
@@ -106,8 +106,8 @@ module smse_lane_mac (
   assign crossed = (word ^ ks_word) & mask;
 
   // Poly1305 handshakes
-  assign key_take = (phase == KEY) & record_valid & ks_usable;
-  assign key_valid = key_take;
+  assign key_offer = (phase == KEY) & record_valid & ks_usable;
+  assign key_valid = key_offer;
   assign key = ks_data[255:0];
 
   assign emit_ready = full & (!payload | ks_usable);
@@ -173,7 +173,7 @@ module smse_lane_mac (
     end else begin
       case (phase)
         KEY: begin
-          if (key_take & key_ready) begin
+          if (key_offer & key_ready) begin
             phase <= STREAM;
             item <= '0;
             reads_left <= words + 6'd1;
@@ -216,7 +216,7 @@ module smse_lane_mac (
       pending <= 1'b0;
       full <= 1'b0;
     end else begin
-      ks_take <= (key_take & key_ready) | (emit & payload & ((ks_index == 2'd3) | last_item));
+      ks_take <= (key_offer & key_ready) | (emit & payload & ((ks_index == 2'd3) | last_item));
       pending <= read_grant;
       full <= (full & !emit & !finish) | pending;
     end

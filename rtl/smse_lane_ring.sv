@@ -186,7 +186,7 @@ module smse_lane_ring #(
     end
   end
 
-  // For the header, the count is decremented by the new count instead.
+  // The header is the last word only of an empty unwrap.
   assign landing_last = header_landing ? (UNWRAP & (header_words == 6'd0)) : pending_last;
 
   // output buffer: data and last
