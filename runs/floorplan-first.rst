@@ -92,15 +92,16 @@ netlist's 130 x 16 multipliers, from ``u_lane[0].u_core.acc[75]`` to
 ``product[3][104]``, which synthesis already missed by 161 ps. They say
 nothing of the design's own timing.
 
-=================================  ===========
-figure                             value
-=================================  ===========
-utilization after repair           59.41%
-repair buffers                     421
-scan chains                        3 of 416 (clk_dp), 40 of 280 to 281 (clk_core)
-WNS at SS                          -458.6 ps
-gcell edges over adjusted capacity 470 (no overflow)
-=================================  ===========
+==================================  ===============================================
+figure                              value
+==================================  ===============================================
+utilization after repair            59.41%
+repair buffers                      421
+scan chains, clk_dp                 3 of 416 flops
+scan chains, clk_core               40 of 280 to 281 flops
+WNS at SS                           -458.6 ps
+gcell edges over adjusted capacity  470 (no overflow)
+==================================  ===============================================
 
 Not checked
 -----------
