@@ -177,7 +177,11 @@ module smse
 
   logic         refuse_valid;
   logic         refuse_ready;
-  logic [127:0] refuse_descriptor;
+  logic [7:0]   refuse_session;
+  logic [7:0]   refuse_flags;
+  logic [15:0]  refuse_length;
+  logic [1:0]   refuse_status;
+  logic [15:0]  refuse_eids;
 
   // transport receive
   smse_rx u_rx (
@@ -245,7 +249,11 @@ module smse
     .cfg_length_ok     (cfg_length_ok),
     .refuse_valid      (refuse_valid),
     .refuse_ready      (refuse_ready),
-    .refuse_descriptor (refuse_descriptor),
+    .refuse_session    (refuse_session),
+    .refuse_flags      (refuse_flags),
+    .refuse_length     (refuse_length),
+    .refuse_status     (refuse_status),
+    .refuse_eids       (refuse_eids),
     .job_valid         (mg_job_valid),
     .job_ready         (mg_job_ready),
     .job_id            (mg_job_id),
@@ -507,7 +515,11 @@ module smse
     .rst               (rst),
     .refuse_valid      (refuse_valid),
     .refuse_ready      (refuse_ready),
-    .refuse_descriptor (refuse_descriptor),
+    .refuse_session    (refuse_session),
+    .refuse_flags      (refuse_flags),
+    .refuse_length     (refuse_length),
+    .refuse_status     (refuse_status),
+    .refuse_eids       (refuse_eids),
     .cfg_rsp_valid     (cfg_rsp_valid),
     .cfg_rsp_ready     (cfg_rsp_ready),
     .cfg_rsp_status    (cfg_rsp_status),

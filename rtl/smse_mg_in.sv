@@ -40,7 +40,11 @@ module smse_mg_in
   // refusal frame to the output
   output logic         refuse_valid,
   input  logic         refuse_ready,
-  output logic [127:0] refuse_descriptor,
+  output logic [7:0]   refuse_session,
+  output logic [7:0]   refuse_flags,
+  output logic [15:0]  refuse_length,
+  output logic [1:0]   refuse_status,
+  output logic [15:0]  refuse_eids,
 
   // job and words to the dispatcher
   output logic         job_valid,
@@ -63,7 +67,6 @@ module smse_mg_in
   localparam logic [7:0] OP_WRAP = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
   localparam logic [7:0] OP_READ = 8'h03;
-  localparam logic [7:0] OP_REFUSED = 8'h84;
   localparam logic [7:0] OBJECT_KEY = 8'h01;
 
   // input slice; tkeep is not needed, since the length field gives every byte
@@ -116,7 +119,7 @@ module smse_mg_in
   logic [7:0]  byte7;
   logic [11:0] beats_expected;
   logic [11:0] beat_count;
-  logic [7:0]  refuse_status;
+  logic [1:0]  status;
 
   logic [15:0] in_length;
   logic [11:0] in_beats;
@@ -308,10 +311,10 @@ module smse_mg_in
       byte6 <= beat_data[55:48];
       byte7 <= beat_data[63:56];
       beats_expected <= in_beats;
-      refuse_status <= 8'd3;
+      status <= 2'd3;
     end
     if ((state == STATE_CHECK_WAIT) && check_done) begin
-      refuse_status <= {6'd0, check_status};
+      status <= check_status;
       job_id <= check_id;
       job_seq <= check_seq;
     end
@@ -347,10 +350,14 @@ module smse_mg_in
   assign cfg_session = check_session;
   assign cfg_length_ok = cfg_write ? (length == ((byte6 == OBJECT_KEY) ? 16'd32 : 16'd16)) : (length == 16'd0);
 
-  // refusal descriptor
+  // refusal fields, held while the next frame is decoded
   always_ff @(posedge clk) begin
     if ((state == STATE_REFUSE) && (!refuse_valid || refuse_ready)) begin
-      refuse_descriptor <= {64'd0, byte7, byte6, length, refuse_status, flags, check_session, OP_REFUSED};
+      refuse_session <= check_session;
+      refuse_flags <= flags;
+      refuse_length <= length;
+      refuse_status <= status;
+      refuse_eids <= {byte7, byte6};
     end
   end
 

@@ -11,7 +11,11 @@ module smse_mg_out
   // refusals from the management input
   input  logic                    refuse_valid,
   output logic                    refuse_ready,
-  input  logic [127:0]            refuse_descriptor,
+  input  logic [7:0]              refuse_session,
+  input  logic [7:0]              refuse_flags,
+  input  logic [15:0]             refuse_length,
+  input  logic [1:0]              refuse_status,
+  input  logic [15:0]             refuse_eids,
 
   // configuration responses
   input  logic                    cfg_rsp_valid,
@@ -46,6 +50,7 @@ module smse_mg_out
   localparam logic [7:0] OP_MESSAGE = 8'h81;
   localparam logic [7:0] OP_WRITE_DONE = 8'h82;
   localparam logic [7:0] OP_READ_DATA = 8'h83;
+  localparam logic [7:0] OP_REFUSED = 8'h84;
 
   typedef enum logic [1:0] {
     SOURCE_NONE,
@@ -161,7 +166,7 @@ module smse_mg_out
     case (source)
       SOURCE_REFUSE: begin
         beat_valid = refuse_valid;
-        beat_data = refuse_descriptor;
+        beat_data = {64'd0, refuse_eids, refuse_length, 6'd0, refuse_status, refuse_flags, refuse_session, OP_REFUSED};
         beat_last = 1'b1;
       end
       SOURCE_CONFIG: begin

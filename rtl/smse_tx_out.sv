@@ -95,7 +95,6 @@ module smse_tx_out
   logic [3:0]   tail_bytes;
   logic [127:0] held_word;
   logic         spill_pending;
-  logic [127:0] spill_word;
 
   logic         message_valid;
   logic         message_ready;
@@ -108,18 +107,23 @@ module smse_tx_out
   logic         is_header;
   logic         is_tail_payload;
   logic         is_tag;
+  logic         tag_split;
   logic [255:0] tag_shifted;
   logic         message_free;
+  logic         emit;
 
   assign length_words = 6'((word_length + 10'd15) >> 4);
   assign is_header = (word_index == 7'd0);
   assign is_tail_payload = !is_header && (word_index[5:0] == payload_words) && (tail_bytes != 4'd0);
   assign is_tag = !is_header && (word_index[5:0] == payload_words + 6'd1);
+  assign tag_split = is_tag && (tail_bytes != 4'd0);
   assign tag_shifted = {word_data, 128'd0} >> {(5'd16 - {1'b0, tail_bytes}), 3'd0};
   assign message_free = !message_valid || message_ready;
 
-  // the last ciphertext word waits for the tag; the spill word takes a cycle
-  assign word_ready = !spill_pending && (is_tail_payload || message_free);
+  // The last ciphertext word waits for the tag. A tag that straddles two
+  // message words stays in the slice for a second cycle to give its spill.
+  assign word_ready = is_tail_payload || (message_free && (!tag_split || spill_pending));
+  assign emit = word_valid && message_free && !is_tail_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,49 +134,36 @@ module smse_tx_out
       if (message_ready) begin
         message_valid <= 1'b0;
       end
-      if (spill_pending) begin
-        if (message_free) begin
-          message_valid <= 1'b1;
-          spill_pending <= 1'b0;
-        end
-      end else if (word_valid && word_ready) begin
+      if (emit) begin
+        message_valid <= 1'b1;
+      end
+      if (emit && tag_split) begin
+        spill_pending <= !spill_pending;
+      end
+      if (word_valid && word_ready) begin
         word_index <= is_tag ? 7'd0 : (word_index + 7'd1);
-        if (!is_tail_payload) begin
-          message_valid <= 1'b1;
-        end
-        if (is_tag && (tail_bytes != 4'd0)) begin
-          spill_pending <= 1'b1;
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (spill_pending) begin
-      if (message_free) begin
-        message_data <= spill_word;
-        message_first <= 1'b0;
-      end
-    end else if (word_valid && word_ready) begin
-      if (is_header) begin
-        payload_words <= length_words;
-        tail_bytes <= word_length[3:0];
-        message_meta <= word_meta;
-        message_length <= word_length;
-      end
-      if (is_tail_payload) begin
-        held_word <= word_data;
-      end
-      if (!is_tail_payload) begin
-        message_first <= is_header;
-        if (is_tag && (tail_bytes != 4'd0)) begin
-          message_data <= held_word | tag_shifted[127:0];
-        end else begin
-          message_data <= word_data;
-        end
-      end
-      if (is_tag) begin
-        spill_word <= tag_shifted[255:128];
+    if (word_valid && word_ready && is_header) begin
+      payload_words <= length_words;
+      tail_bytes <= word_length[3:0];
+      message_meta <= word_meta;
+      message_length <= word_length;
+    end
+    if (word_valid && is_tail_payload) begin
+      held_word <= word_data;
+    end
+    if (emit) begin
+      message_first <= is_header;
+      if (!tag_split) begin
+        message_data <= word_data;
+      end else if (spill_pending) begin
+        message_data <= tag_shifted[255:128];
+      end else begin
+        message_data <= held_word | tag_shifted[127:0];
       end
     end
   end
