@@ -1,8 +1,8 @@
 // Lane choice, buffer space reservation and word steering.
 // A record request from the receive side or the wrap side is taken into a
-// register, then given to the least-loaded lane that has room for it in its
-// reassembly ring and in the hold ring of its direction, and that has no
-// record still arriving. The reservation is returned one word at a time by
+// register, then given to the least-loaded lane that is ready for a job, has
+// room for it in its reassembly ring and in the hold ring of its direction,
+// and has no record still arriving. The reservation is returned one word at a time by
 // the lanes' credits. Each source's words then go to its granted lane.
 module smse_dispatch
   import smse_pkg::*;
@@ -120,7 +120,7 @@ module smse_dispatch
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       arriving[i] = (rx_active && (rx_lane == LANE_BITS'(i))) || (mg_active && (mg_lane == LANE_BITS'(i))) || job_valid[i];
-      eligible[i] = !arriving[i] && (input_free[i] >= {2'd0, need_input}) && ((request_from_mg ? wrap_free[i] : unwrap_free[i]) >= {1'd0, need_ring});
+      eligible[i] = job_ready[i] && !arriving[i] && (input_free[i] >= {2'd0, need_input}) && ((request_from_mg ? wrap_free[i] : unwrap_free[i]) >= {1'd0, need_ring});
     end
   end
 
