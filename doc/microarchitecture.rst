@@ -199,7 +199,7 @@ event_descriptor            in    1
 event_refused               in    1       sets WRAP_REFUSED, for every refused request
 event_dropped               in    1       counts in DROPPED_MESSAGES
 timeout_cycles              out   16      the TIMEOUT register
-mg_irq                      out   1       from a flop
+mg_irq                      out   1       from a flop, forced to 0 while ``rst`` is 1
 ==========================  ====  ======  ===================================================
 
 An id's bit 4 is the direction and bits 3 to 0 the entry in that direction's
@@ -240,3 +240,49 @@ The key store's 16 macros are four sets (receive gen 0, receive gen 1,
 transmit gen 0, transmit gen 1) of four, so a 256-bit key is one read. Key and
 salt read data are registered next to the macros and again before the shared
 key bus. While ``test_mode`` is 1 the read data is forced to zero.
+
+Data plane boundaries
+---------------------
+
+Every stream port has a two-entry register slice (``smse_rx_slice``), so
+``tready`` and ``tvalid`` come from flops. They are ANDed with the inverted
+``rst`` after the flop, and ``rst`` asserts as soon as ``rst_core_n`` falls,
+so no beat moves on any edge in reset. The input slices also hold ``tready``
+low while ``busy``.
+
+``u_rx`` and ``u_mg`` hand records to ``u_dispatch`` through the same
+interface, ``rx_*`` and ``mg_*`` at the dispatcher:
+
+==================  ====  ======  ==============================================================
+signal              dir   bits    meaning
+==================  ====  ======  ==============================================================
+job_valid/ready     in    1       a record; the dispatcher takes the fields into its own register
+job_id              in    5       in-flight entry from the header or wrap check
+job_session         in    8
+job_gen             in    1
+job_seq             in    64
+job_length          in    10      payload bytes
+job_meta            in    20      as ``job_meta`` of the lane
+word_valid/ready    in    1       the record's words in lane order; ``ready`` only once a lane
+                                  has taken the job
+word_data           in    128
+==================  ====  ======  ==============================================================
+
+A source asks for its next record only after the last word of the one
+before. The dispatcher reserves 1 + ceil(length / 16) reassembly words, plus
+one for the tag of an unwrap, and ceil(length / 16) + 2 wrap ring words or
+ceil(length / 16) + 1 unwrap ring words, and takes the least-loaded lane (most
+free reassembly words, lowest index on a tie) among those that are ready for
+a job, have the room and have no record still arriving. The two sources take
+turns when both wait.
+
+A message that ``u_rx`` drops after dispatch is completed with zero words up
+to the length that its lane expects, and its entry is aborted through
+``rx_abort``. A message longer than its header says is aborted as soon as its
+tag word has gone to the lane, so its verdict can never come first.
+
+``u_mg`` passes a refused wrap request to ``u_mg_out`` as ``refuse_valid`` and
+``refuse_ready`` with the request's session, flags, length, EIDs and the
+status (``refuse_*``), held until taken. ``u_mg_out`` sends whole frames and
+lets its three sources (refusals, configuration responses, unwrapped
+records) take turns.
