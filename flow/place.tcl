@@ -51,14 +51,9 @@ global_placement -timing_driven -density $place_density
 # inputs and flop data are tied low; the gates are kept from repair by
 # dont-touch, and the flops stay free so that the tree builder takes them,
 # on clk_core and in the scan chains.
-set enable_net ""
-foreach name $scan_enable_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    set enable_net [$block findNet $name]
-    break
-  }
-}
+# spare flops shift on the enable of the core flops, as the scan swap left it
 set clock_net [[$block findBTerm clk_core] getNet]
+set enable_net [$block findNet [[odb::dbStringProperty_find $block scan_enable_core] getValue]]
 
 foreach {island pattern} $spare_islands {
   set count 0

@@ -179,9 +179,14 @@ set scan_map {
 }
 set scan_exclude {(^|[./])u_(core|dp)_reset[./]}
 
-# The first of these nets that exists feeds every SE pin: the internal enable
-# from the test controller, or the port in a netlist without one.
-set scan_enable_nets {scan_enable_core scan_en}
+# Core flops shift only on the test controller's enable, which opens after
+# the key registers are cleared on test entry. Synthesis may rename that net,
+# so it is also found as the output of the one gate that takes scan_en
+# together with the controller's test_seen flop. The pass-through flops hold
+# no key material and shift on the port itself.
+set scan_enable_port scan_en
+set scan_enable_core_net scan_enable_core
+set scan_enable_core_flop {(^|[./])u_test[./]test_seen}
 
 # a register is a cell with a clock pin and a Q or QN output
 proc is_sequential {master} {
