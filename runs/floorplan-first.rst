@@ -1,14 +1,15 @@
 First floorplan and placement
 =============================
 
-This run tried the floorplan, pin, power grid, scan and placement stages
-before the RTL was complete. The netlist was a trial one: the top's port
-list, all 34 macros under the instance names of the RTL, the reset
-synchronizers, the two pass-through stages each way, register slices on
-every port and four lanes of ChaCha20-like rounds and Poly1305-like
-multipliers. It had 112,197 cells and 12,468 flops, which is more cells than
-the estimate of 80,000 but close to its area. Every figure below is from that
-netlist and will be taken again on the design's own synthesis.
+The floorplan, pin, power grid, scan and placement stages were first
+brought up on a trial netlist while the RTL was being written: the top's
+port list, all 34 macros under the RTL's instance names, the reset
+synchronizers, the pass-through stages, register slices on every port and
+four lanes of ChaCha20-like rounds and Poly1305-like multipliers (112,197
+cells, 12,468 flops). The sections below give the trial's figures. The last
+section repeats the run on the design's own RTL, synthesized with the
+project's synthesis script, which came in at nearly twice the estimated
+cell count.
 
 Outline
 -------
@@ -70,7 +71,8 @@ What the picture shows
 
 .. image:: floorplan-first.png
 
-The two stage regions of the pass-through sit at the north and south ends of
+The picture is of the design's netlist (last section); the trial looked the
+same apart from a narrower outline. The two stage regions of the pass-through sit at the north and south ends of
 the window. The rest of the window fills with lane logic from both sides,
 because the channels between the columns are too narrow to hold the lanes.
 The strips at the east edge (5.0 um) and between the first two key columns
@@ -103,9 +105,47 @@ WNS at SS                           -458.6 ps
 gcell edges over adjusted capacity  470 (no overflow)
 ==================================  ===============================================
 
+On the design's netlist
+-----------------------
+
+The RTL synthesized to 155,328 cells with 31,689 flops and 22,917 um2 of
+cells, against the estimate of 80,000 cells and 13,000 um2. The floorplan
+grew to match, and every stage ran through.
+
+==================================  ===============================================
+figure                              value
+==================================  ===============================================
+cells at start of placement         25,595 um2 (scan growth 2,310, taps 369)
+core                                328.27 x 246.24 um, aspect 0.750
+utilization over free rows          55.97% (68.15% with macros)
+utilization after repair            59.26%
+channels and strips                 west 17.8, context 14.2, lanes 0/1 21.3,
+                                    lanes 2/3 18.3, key 9.1, east 9.1 um
+scan chains, clk_dp                 3 of 416 flops
+scan chains, clk_core               40 of 761 to 762 flops
+WNS at SS                           -359.6 ps
+gcell edges over adjusted capacity  2,197 (no overflow)
+==================================  ===============================================
+
+The worst setup paths all end at ``u_control.u_context.op_b_sequence``
+flops and start at the core reset synchronizer (``u_core_reset.stages[1]``,
+-359.6 ps) or at ``rst_core_n`` itself through the test-mode bypass
+(-346.3 ps). The synchronous reset reaches 31,000 flops from one flop, and
+placement alone does not buffer that tree well enough. Behind those, an
+earlier placement of the same netlist showed ``u_lane[3]`` Poly1305 tag bits
+into the unwrap ring's fields at -215.9 ps.
+
+The core enable of the scan flops is the test controller's
+``scan_enable_core``. Synthesis renamed that net, so the scan swap found it
+as the gate that joins ``scan_en`` with ``u_test.test_seen``.
+
+The floorplan check fails one item on this layout: the core chains are 761
+and 762 flops long, against about 500, because the package fixes 40 core
+chains and the netlist has 30,445 core flops. 61 chains would bring them
+under 500.
+
 Not checked
 -----------
 
-The design's own netlist did not exist yet, so its outline, timing and
-congestion are still to come. Routing, the clock tree and sign-off's early
-run were not tried. The floorplan check passed on this layout (42 items).
+Routing, the clock tree and sign-off's early run were not tried. The trial
+layout passed all 42 items of the floorplan check.

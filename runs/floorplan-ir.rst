@@ -33,6 +33,26 @@ the pattern brought both rails' outer columns 11 um inside the edges and the
 drop down to the figures above. The worst VDD point is now at the
 south-east corner (272, 1 um), below the lowest VDD bump row.
 
+On the design's netlist
+-----------------------
+
+The same grid on the design's own netlist (328 x 246 um, 30 VDD and 35 VSS
+bumps) drew 199 mW: 118 mW of macros and 81 mW of logic at the same
+activity, 6 mW of it in clock gates and clock nets without a tree.
+
+=====  ==========  ============  ==========
+rail   total       worst drop    of 0.70 V
+=====  ==========  ============  ==========
+VDD    199 mW      16.0 mV       2.28%
+VSS    199 mW      22.2 mV       3.17%
+=====  ==========  ============  ==========
+
+VSS is over the 3% limit. Its worst point is a Poly1305 clock gate of lane 1
+(140, 180 um), and VDD's is one of lane 2 (202, 231 um), both on the lanes'
+side of the window. The grid needs more metal there before the clock tree
+adds its power, for example M7 straps at half the pitch over the window and
+the lane channels.
+
 Notes
 -----
 
