@@ -57,12 +57,19 @@ module smse_commit
   output logic                       wrap_released
 );
 
-  logic [LANES-1:0]     pending;
-  logic [LANES-1:0]     unwrap_eligible;
-  logic [LANES-1:0]     wrap_eligible;
-  logic [LANE_BITS-1:0] unwrap_pick;
-  logic [LANE_BITS-1:0] wrap_pick;
-  logic [3:0]           unwrap_entry;
+  logic [LANES-1:0]      pending;
+  logic [LANES-1:0]      unwrap_eligible;
+  logic [LANES-1:0]      wrap_eligible;
+  logic [LANES-1:0]      unwrap_first;
+  logic [LANE_BITS-1:0]  unwrap_pick;
+  logic [LANE_BITS-1:0]  wrap_pick;
+  logic [LANES-1:0][7:0] head_session;
+  logic [LANES-1:0]      head_discard;
+  logic [LANES-1:0]      head_tag_failure;
+  logic [7:0]            pick_session;
+  logic [3:0]            pick_entry;
+  logic                  pick_discard;
+  logic                  pick_tag_failure;
   logic [2:0]           reserved;
   logic [2:0]           wrap_count;
   logic                 unwrap_pop;
@@ -78,11 +85,24 @@ module smse_commit
     end
   end
 
+  // each head's entry is looked up beside the choice, which then only selects
   always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      head_session[i] = rx_session[unwrap_done_id[i][3:0]];
+      head_discard[i] = rx_aborted[unwrap_done_id[i][3:0]] || !unwrap_done_tag_ok[i];
+      head_tag_failure[i] = !rx_aborted[unwrap_done_id[i][3:0]] && !unwrap_done_tag_ok[i];
+    end
+  end
+
+  // lowest eligible lane
+  always_comb begin
+    unwrap_first = '0;
     unwrap_pick = '0;
     wrap_pick = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
       if (unwrap_eligible[i]) begin
+        unwrap_first = '0;
+        unwrap_first[i] = 1'b1;
         unwrap_pick = LANE_BITS'(i);
       end
       if (wrap_eligible[i]) begin
@@ -91,7 +111,18 @@ module smse_commit
     end
   end
 
-  assign unwrap_entry = unwrap_done_id[unwrap_pick][3:0];
+  always_comb begin
+    pick_session = 8'd0;
+    pick_entry = 4'd0;
+    pick_discard = 1'b0;
+    pick_tag_failure = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      pick_session = pick_session | (head_session[i] & {8{unwrap_first[i]}});
+      pick_entry = pick_entry | (unwrap_done_id[i][3:0] & {4{unwrap_first[i]}});
+      pick_discard = pick_discard | (head_discard[i] && unwrap_first[i]);
+      pick_tag_failure = pick_tag_failure | (head_tag_failure[i] && unwrap_first[i]);
+    end
+  end
 
   // commit candidate, offered in the write cycle
   always_ff @(posedge clk) begin
@@ -105,10 +136,10 @@ module smse_commit
     end else if (!write_cycle) begin
       commit_valid <= (|unwrap_eligible) && (reserved < 3'(ORDER_DEPTH));
       commit_lane <= unwrap_pick;
-      commit_entry <= unwrap_entry;
-      commit_session <= rx_session[unwrap_entry];
-      commit_discard <= rx_aborted[unwrap_entry] || !unwrap_done_tag_ok[unwrap_pick];
-      commit_tag_failure <= !rx_aborted[unwrap_entry] && !unwrap_done_tag_ok[unwrap_pick];
+      commit_entry <= pick_entry;
+      commit_session <= pick_session;
+      commit_discard <= pick_discard;
+      commit_tag_failure <= pick_tag_failure;
     end
   end
 

@@ -44,6 +44,7 @@ module smse_config_regs
   logic [31:0] tag_failures;
   logic [31:0] replay_rejects;
   logic [31:0] dropped_messages;
+  logic        interrupt;
 
   assign flag_set = {event_refused, event_descriptor, event_length, event_timeout,
                      event_tag, event_session, event_header, event_framing};
@@ -55,7 +56,7 @@ module smse_config_regs
       flags <= 8'd0;
       mask <= 8'd0;
       timeout_cycles <= 16'd4096;
-      mg_irq <= 1'b0;
+      interrupt <= 1'b0;
     end else begin
       flags <= (flags & ~flag_clear) | flag_set;
       if (write && (index == 8'd1)) begin
@@ -64,9 +65,13 @@ module smse_config_regs
       if (write && (index == 8'd2)) begin
         timeout_cycles <= write_data[15:0];
       end
-      mg_irq <= |(flags & mask);
+      interrupt <= |(flags & mask);
     end
   end
+
+  // rst asserts without waiting for the clock, so the pin drops as soon as the
+  // core reset does
+  assign mg_irq = interrupt && !rst;
 
   // counters wrap
   always_ff @(posedge clk) begin
@@ -77,11 +82,21 @@ module smse_config_regs
       replay_rejects <= 32'd0;
       dropped_messages <= 32'd0;
     end else begin
-      records_wrapped <= records_wrapped + {31'd0, count_wrapped};
-      records_unwrapped <= records_unwrapped + {31'd0, count_unwrapped};
-      tag_failures <= tag_failures + {31'd0, event_tag};
-      replay_rejects <= replay_rejects + {31'd0, count_replay_reject};
-      dropped_messages <= dropped_messages + {31'd0, count_dropped};
+      if (count_wrapped) begin
+        records_wrapped <= records_wrapped + 32'd1;
+      end
+      if (count_unwrapped) begin
+        records_unwrapped <= records_unwrapped + 32'd1;
+      end
+      if (event_tag) begin
+        tag_failures <= tag_failures + 32'd1;
+      end
+      if (count_replay_reject) begin
+        replay_rejects <= replay_rejects + 32'd1;
+      end
+      if (count_dropped) begin
+        dropped_messages <= dropped_messages + 32'd1;
+      end
     end
   end
 

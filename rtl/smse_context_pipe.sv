@@ -134,6 +134,9 @@ module smse_context_pipe
   logic [63:0]          highest_q;
   logic [63:0]          transmit_q;
   logic [63:0]          state_q;
+  logic [5:0]           highest_low;
+  logic [5:0]           shift_q;
+  logic [5:0]           offset_q;
 
   logic [2:0][63:0]     salt_wdata;
   logic [63:0]          bitmap_wdata;
@@ -397,6 +400,20 @@ module smse_context_pipe
   // read-data registers, with the write stage forwarded for the same session
   assign forward = op_b.valid && (op_b.session == op_a.session);
 
+  // The window's six-bit distances are taken here, a cycle ahead, to keep the
+  // bitmap shift off the long subtract in the check stage.
+  assign highest_low = (forward && writes[GROUP_HIGHEST]) ? highest_wdata[5:0] : highest_rdata[5:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_q <= 6'd0;
+      offset_q <= 6'd0;
+    end else if (write_cycle && op_a.commit) begin
+      shift_q <= sequence_value[5:0] - highest_low;
+      offset_q <= highest_low - sequence_value[5:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       salt_q <= 192'd0;
@@ -435,6 +452,8 @@ module smse_context_pipe
     .highest         (highest_q),
     .bitmap          (bitmap_q),
     .sequence_number (op_b_sequence),
+    .shift           (shift_q),
+    .offset          (offset_q),
     .accept          (window_accept),
     .highest_next    (window_highest),
     .bitmap_next     (window_bitmap)

@@ -3,6 +3,8 @@ module smse_ctl_window (
   input  logic [63:0] highest,
   input  logic [63:0] bitmap,
   input  logic [63:0] sequence_number,
+  input  logic [5:0]  shift,
+  input  logic [5:0]  offset,
   output logic        accept,
   output logic [63:0] highest_next,
   output logic [63:0] bitmap_next
@@ -12,8 +14,6 @@ module smse_ctl_window (
   logic        above;
   logic        near_below;
   logic        near_above;
-  logic [5:0]  shift;
-  logic [5:0]  offset;
   logic        seen;
   logic [63:0] shifted;
   logic [63:0] marked;
@@ -24,9 +24,7 @@ module smse_ctl_window (
   assign near_below = !above && (distance[63:6] == 58'd0);
   assign near_above = above && (&distance[63:6]) && (distance[5:0] != 6'd0);
 
-  // the low six bits come from six-bit differences, beside the long subtract
-  assign shift = sequence_number[5:0] - highest[5:0];
-  assign offset = highest[5:0] - sequence_number[5:0];
+  // shift = (s - H) mod 64 and offset = (H - s) mod 64 come registered
   assign seen = bitmap[offset];
   assign shifted = (bitmap << shift) | 64'd1;
   assign marked = bitmap | (64'd1 << offset);

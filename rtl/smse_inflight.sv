@@ -56,19 +56,29 @@ module smse_inflight #(
   logic [3:0]  reap_entry;
   logic        free_valid;
   logic [3:0]  free_entry;
-  logic [15:0] free_onehot;
+  logic [15:0] release_onehot;
+  logic [3:0]  free_first;
 
-  // lowest free entry
+  // Allocations come in write cycles only, so the lowest free entry is found in
+  // the read cycle before and registered; a free in between only adds room.
   always_comb begin
-    alloc_entry = 4'd0;
+    free_first = 4'd0;
     for (int i = 15; i >= 0; i--) begin
       if (!valid[i]) begin
-        alloc_entry = 4'(i);
+        free_first = 4'(i);
       end
     end
   end
 
-  assign has_free = !(&valid);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_entry <= 4'd0;
+      has_free <= 1'b0;
+    end else if (!write_cycle) begin
+      alloc_entry <= free_first;
+      has_free <= !(&valid);
+    end
+  end
 
   // failed entries at the front of their chain
   assign reap_candidates = valid & failed & ~has_pred;
@@ -84,19 +94,20 @@ module smse_inflight #(
 
   assign reap_valid = !write_cycle && (|reap_candidates);
 
-  // verdicts come in write cycles and reaping in read cycles, so never both
+  // verdicts come in write cycles and reaping in read cycles, so never both,
+  // and allocations meet only verdicts
   assign free_valid = release_valid || reap_valid;
   assign free_entry = release_valid ? release_entry : reap_entry;
 
   always_comb begin
-    free_onehot = 16'd0;
-    free_onehot[free_entry] = free_valid;
+    release_onehot = 16'd0;
+    release_onehot[release_entry] = release_valid;
   end
 
   // youngest entry of the new record's session, unless it leaves now
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      tail_match[i] = valid[i] && !has_succ[i] && (session[i] == alloc_session) && !free_onehot[i];
+      tail_match[i] = valid[i] && !has_succ[i] && (session[i] == alloc_session) && !release_onehot[i];
       probe_match[i] = valid[i] && (session[i] == probe_session);
     end
   end
