@@ -156,6 +156,11 @@ set supply_volts_typical 0.70
 # The pattern is centred on the die, so the outer bump columns and rows sit
 # as far in from the west and east (south and north) edges.
 set bump_pitch 50.0
+
+# Each pad of about 16 um sits over a bundle of three 2 um straps of its rail
+# on M9, and its row over three on M8 (2 um is the widest M8 allows). pdngen
+# dropped every second strap of a bundle at 3 to 4 um pitch, so the bundle
+# keeps three straps 6 um apart.
 set bump_pad 16.0
 set bundle_width 2.0
 set bundle_pitch 6.0
