@@ -223,6 +223,30 @@ one's result. One four cycles behind reads the macro after the write. The key
 macros run one cycle later (reads on odd cycles, writes on even ones), behind
 a register stage of their own next to the key store.
 
+An operation granted in cycle g (odd) goes through these steps:
+
+=====  ====================================================================
+cycle  step
+=====  ====================================================================
+g      arbitration: commit, then key load, configuration, receive check,
+       wrap check; a check allocates its in-flight entry, a commit frees its
+       entry
+g+1    context macros read at the session's address; key store port
+       registered
+g+2    context read data registered, the write of the operation two cycles
+       ahead forwarded for the same session; key macros read; the window's
+       six-bit distances registered
+g+3    check: slot bit, exhaustion, window decision; key field registered
+g+4    context macros written; check results out (``*_check_done``,
+       verdict handshake); key bus and salt bus loaded
+g+5    ``key_rsp_valid``; key macros written; configuration response valid
+       with ``cfg_ready``
+=====  ====================================================================
+
+Key and salt words are not forwarded. A configuration write to them waits
+until the session has no record in flight in that direction, so no key load
+of that session can be within four cycles of it.
+
 Context word layout per session (address = session):
 
 ================  ==========================  ======================================
