@@ -1,0 +1,83 @@
+# Sign-off configuration of the base design
+include = "signoff/smse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/smse.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smse_shift.sdc"]
+
+# Ports that the specification gives no budget. The scan ports keep a small one in func,
+# because the scan outputs show the last flop of each chain. In shift every port gets a fifth
+# of the 10 ns period outside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+# kit macros; the bench models stand in for the platform's
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dp_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_dp_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers, so in shift the reset pins reach the flops directly"
+
+[power]
+# Bump feed points go here once the power grid is laid out.
