@@ -55,8 +55,12 @@ CI_STEPS = bench synth flow early equiv floorplan-check
 
 # Stage scripts read these.
 export TOP THREADS FLOW_HOME PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST LEF_TECH LEF_CELLS LEF_MACROS
-export DONT_USE FUNC_SDC SHIFT_SDC PNR_DIR
+export DONT_USE FUNC_SDC SHIFT_SDC PNR_DIR SYNTH_NETLIST
 export NETLIST = $(SYNTH_NETLIST)
+
+# the same paths under the names that the stage rules use
+export SDC_FUNC = $(FUNC_SDC)
+export SDC_SHIFT = $(SHIFT_SDC)
 
 include tools/tools.mk
 
