@@ -207,6 +207,22 @@ The plan estimates 80,000 standard cells: 14,000 for each of four lanes,
 cells at the macro inputs. ``LANES`` (2 to 5) is set from the first synthesis
 to come nearest 80,000.
 
+The first full synthesis at ``LANES`` = 4 gave 154,664 cells with 31,708
+flops. Each lane came to 28,242 cells and 5,731 flops, twice the estimate
+(about 7,900 cells in the ChaCha20 core and 15,400 in the Poly1305 unit). The
+control unit came to 15,277 cells and the rest to about 20,000. Sign-off fits
+about 110,000 synthesized cells in one level, so four lanes can't be signed
+off. We set ``LANES`` = 2, which gives about 95,000 cells, the nearest to
+80,000 that fits. Three lanes would be about 126,000. Every unit and macro
+is otherwise at full size, and each lane still completes a block every 41
+cycles, so the engine gives 2 x 64 bytes of key stream every 41 cycles
+(3.4 GB/s at 1.1 GHz).
+
+With two lanes the engine has 30 macros: 26 of 256x64 (16 for the keys, 10 for
+the context) and 4 of 256x128 (the reassembly and hold buffers of the two
+lanes). The figure of 34 macros in the requirements counted the buffers of
+four lanes, 8 of 256x128.
+
 Provision for the ECOs
 ----------------------
 

@@ -1,7 +1,7 @@
 package smse_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int SESSIONS = 256;
 
