@@ -14,6 +14,8 @@ Units and instances
 instance          module                 job
 ================  =====================  ===================================================
 u_core_reset      smse_reset_sync        ``rst_core_n`` to ``rst`` on clk_core
+u_west_reset      smse_reset_sync        ``rst_core_n`` to the gate of the ``tr_*`` handshakes
+u_east_reset      smse_reset_sync        ``rst_core_n`` to the gate of the ``mg_*`` handshakes
 u_dp_reset        smse_reset_sync        ``rst_dp_n`` to the pass-through reset on clk_dp
 u_test            smse_test_ctrl         key clear on test entry, ``scan_enable_core``
 u_passthru        smse_passthru          two clk_dp stages each way
@@ -269,10 +271,11 @@ Data plane boundaries
 ---------------------
 
 Every stream port has a two-entry register slice (``smse_rx_slice``), so
-``tready`` and ``tvalid`` come from flops. They are ANDed with the inverted
-``rst`` after the flop, and ``rst`` asserts as soon as ``rst_core_n`` falls,
-so no beat moves on any edge in reset. The input slices also hold ``tready``
-low while ``busy``.
+``tready`` and ``tvalid`` come from flops. They are ANDed after the flop with
+the inverted ``port_rst`` of their unit, which comes from ``u_west_reset`` for
+``tr_*`` and from ``u_east_reset`` for ``mg_*`` and asserts as soon as
+``rst_core_n`` falls, so no beat moves on any edge in reset. The input slices
+also hold ``tready`` low while ``busy``.
 
 ``u_rx`` and ``u_mg`` hand records to ``u_dispatch`` through the same
 interface, ``rx_*`` and ``mg_*`` at the dispatcher:
@@ -310,3 +313,20 @@ tag word has gone to the lane, so its verdict can never come first.
 status (``refuse_*``), held until taken. ``u_mg_out`` sends whole frames and
 lets its three sources (refusals, configuration responses, unwrapped
 records) take turns.
+
+Resets
+------
+
+``rst_core_n`` has three synchronizers on ``clk_core``. ``u_core_reset``
+resets the units, and ``u_west_reset`` and ``u_east_reset`` drive only the
+handshake gates of their edge's streams. These two are placed by their pins,
+so the gating net is a few gates long and doesn't hang on the core reset
+tree, which reaches every flop.
+
+The pin rises asynchronously, so the synchronizers can release on edges one
+cycle apart. That never moves a beat. The slice flops behind the gates are 0
+while the core reset is active, and afterwards the input slices keep
+``tready`` low while ``busy`` (the 256-cycle sweep), and the output slices
+have nothing to send before the first input beat. A gate that opens a cycle
+before the units leave reset therefore passes a 0, and one that opens a cycle
+late holds back nothing. On assertion all three act at once.

@@ -52,6 +52,8 @@ module smse
 
   // resets
   logic rst;
+  logic rst_west;
+  logic rst_east;
   logic rst_dp;
 
   smse_reset_sync u_core_reset (
@@ -59,6 +61,22 @@ module smse
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out   (rst)
+  );
+
+  // The stream handshake gates take the core reset from synchronizers of
+  // their own by the west and east pins, so the gating net stays short.
+  smse_reset_sync u_west_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out   (rst_west)
+  );
+
+  smse_reset_sync u_east_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out   (rst_east)
   );
 
   smse_reset_sync u_dp_reset (
@@ -187,6 +205,7 @@ module smse
   smse_rx u_rx (
     .clk            (clk_core),
     .rst            (rst),
+    .port_rst       (rst_west),
     .busy           (busy),
     .tr_in_tdata    (tr_in_tdata),
     .tr_in_tkeep    (tr_in_tkeep),
@@ -226,6 +245,7 @@ module smse
   smse_mg_in u_mg (
     .clk               (clk_core),
     .rst               (rst),
+    .port_rst          (rst_east),
     .busy              (busy),
     .mg_in_tdata       (mg_in_tdata),
     .mg_in_tlast       (mg_in_tlast),
@@ -493,6 +513,7 @@ module smse
   smse_tx_out u_tx (
     .clk             (clk_core),
     .rst             (rst),
+    .port_rst        (rst_west),
     .order_valid     (wrap_order_valid),
     .order_ready     (wrap_order_ready),
     .order_lane      (wrap_order_lane),
@@ -513,6 +534,7 @@ module smse
   smse_mg_out u_mg_out (
     .clk               (clk_core),
     .rst               (rst),
+    .port_rst          (rst_east),
     .refuse_valid      (refuse_valid),
     .refuse_ready      (refuse_ready),
     .refuse_session    (refuse_session),

@@ -9,6 +9,7 @@ module smse_mg_in
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         busy,
 
   // mg_in port
@@ -92,7 +93,7 @@ module smse_mg_in
   );
 
   // no beat is taken on any edge while the reset is asserted
-  assign mg_in_tready = slice_ready && !rst;
+  assign mg_in_tready = slice_ready && !port_rst;
   assign beat_data = beat[127:0];
   assign beat_last = beat[128];
 

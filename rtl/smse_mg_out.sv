@@ -7,6 +7,7 @@ module smse_mg_out
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
 
   // refusals from the management input
   input  logic                    refuse_valid,
@@ -251,7 +252,7 @@ module smse_mg_out
   );
 
   // no beat leaves on any edge while the reset is asserted
-  assign mg_out_tvalid = out_valid && !rst;
+  assign mg_out_tvalid = out_valid && !port_rst;
   assign mg_out_tdata = out_beat[127:0];
   assign mg_out_tkeep = out_beat[143:128];
   assign mg_out_tlast = out_beat[144];

@@ -2,6 +2,7 @@
 module smse_rx (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         busy,
 
   // tr_in port
@@ -67,7 +68,7 @@ module smse_rx (
   );
 
   // no beat is taken on any edge while the reset is asserted
-  assign tr_in_tready = slice_ready && !rst;
+  assign tr_in_tready = slice_ready && !port_rst;
 
   // packets
   logic         packet_word_valid;

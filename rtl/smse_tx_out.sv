@@ -9,6 +9,7 @@ module smse_tx_out
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
 
   // release order
   input  logic                    order_valid,
@@ -268,7 +269,7 @@ module smse_tx_out
   );
 
   // no beat leaves on any edge while the reset is asserted
-  assign tr_out_tvalid = out_valid && !rst;
+  assign tr_out_tvalid = out_valid && !port_rst;
   assign tr_out_tdata = out_beat[127:0];
   assign tr_out_tkeep = out_beat[143:128];
   assign tr_out_tlast = out_beat[144];
