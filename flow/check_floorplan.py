@@ -247,12 +247,12 @@ def macro_columns(layout, cells):
     return macros, [columns[x] for x in sorted(columns)]
 
 
-def check_macros(findings, layout, cells, settings):
+def check_macros(findings, layout, cells, settings, lanes):
     macros, columns = macro_columns(layout, cells)
     masters = [master for _, master, _ in macros]
-    findings.check(masters.count("fakeram_256x64") == 26 and masters.count("fakeram_256x128") == 8,
-                   "macros: %d of 256x64 and %d of 256x128, 26 and 8 expected"
-                   % (masters.count("fakeram_256x64"), masters.count("fakeram_256x128")))
+    findings.check(masters.count("fakeram_256x64") == 26 and masters.count("fakeram_256x128") == 2 * lanes,
+                   "macros: %d of 256x64 and %d of 256x128, 26 and %d expected at %d lanes"
+                   % (masters.count("fakeram_256x64"), masters.count("fakeram_256x128"), 2 * lanes, lanes))
     findings.check(all(place and place[2] in ("N", "FN") for _, _, place in macros),
                    "macros: every macro upright, R0 (pins west) or MY (pins east)")
 
@@ -498,7 +498,9 @@ def main():
     cells = read_lef_cells(lefs)
     settings = read_settings(args.settings)
     with open(args.package) as handle:
-        dp_chains = int(re.search(r"SCAN_DP_CHAINS = (\d+);", handle.read()).group(1))
+        package = handle.read()
+    dp_chains = int(re.search(r"SCAN_DP_CHAINS = (\d+);", package).group(1))
+    lanes = int(re.search(r"LANES = (\d+);", package).group(1))
 
     findings = Findings()
     check_settings(findings, settings)
@@ -506,7 +508,7 @@ def main():
     check_utilization(findings, start, cells, "start of placement")
     placed = Def(args.placed)
     check_outline(findings, placed)
-    keepouts = check_macros(findings, placed, cells, settings)
+    keepouts = check_macros(findings, placed, cells, settings, lanes)
     check_regions(findings, placed, cells, keepouts, settings)
     check_pins(findings, placed, settings)
     check_chains(findings, placed, cells, settings, dp_chains)

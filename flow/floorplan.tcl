@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
+if {[package_constant LANES] != $plan_lanes} {
+  error "the package sets LANES = [package_constant LANES], the column plan is for $plan_lanes"
+}
+
 read_libraries
 read_verilog $netlist
 link_design $design
@@ -78,8 +82,12 @@ foreach group_name [array names macro_group] {
   }
   set members($group_name) $found
 }
-if {[llength $macros] != 34} {
-  error "[llength $macros] macros in the netlist, 34 expected"
+set macro_count 0
+foreach group_name [array names macro_group] {
+  incr macro_count [lindex $macro_group($group_name) 2]
+}
+if {[llength $macros] != $macro_count} {
+  error "[llength $macros] macros in the netlist, $macro_count expected"
 }
 
 # lane buffers by lane index
@@ -123,20 +131,47 @@ foreach column $column_names {
   set tallest [expr {max($tallest, $column_height($column))}]
 }
 
-# West side ends at the window; a pin side gets a halo, and a column facing
-# away from its neighbour abuts it. The outer columns keep a halo to the
-# edge strips and to the window.
+# Columns west of the window and east of it are laid out on their own, so
+# the window stays centred. A column's pin side gets a halo, and so does each
+# outer end of a side. Columns back to back (west-facing, then east-facing)
+# abut; every other gap is a channel of two halos and a strip.
 set west_columns [lrange $column_names 0 [lsearch $column_names $window_after_column]]
 set east_columns [lrange $column_names [expr {[lsearch $column_names $window_after_column] + 1}] end]
 
-proc side_fixed_width {side_columns} {
-  set width [expr {[llength $side_columns] * $::column_width + 2 * $::macro_halo}]
-  foreach column $side_columns {
-    if {$::column_facing($column) eq "east" && $column ne [lindex $side_columns end]} {
-      set width [expr {$width + 2 * $::macro_halo}]
+proc abut {west east} {
+  return [expr {$::column_facing($west) eq "west" && $::column_facing($east) eq "east"}]
+}
+
+# the gaps of one side in order, with the halo width each takes
+proc side_gaps {side_columns first_gap last_gap} {
+  set gaps [list $first_gap $::macro_halo]
+  for {set index 1} {$index < [llength $side_columns]} {incr index} {
+    set west [lindex $side_columns [expr {$index - 1}]]
+    set east [lindex $side_columns $index]
+    if {[abut $west $east]} {
+      lappend gaps "" 0.0
+    } else {
+      lappend gaps $west:$east [expr {2 * $::macro_halo}]
     }
   }
+  lappend gaps $last_gap $::macro_halo
+  return $gaps
+}
+
+proc side_fixed_width {gaps count} {
+  set width [expr {$count * $::column_width}]
+  foreach {strip halo} $gaps {
+    set width [expr {$width + $halo}]
+  }
   return $width
+}
+
+set west_gaps [side_gaps $west_columns west_edge $window_after_column:window]
+set east_gaps [side_gaps $east_columns window:[lindex $east_columns 0] east_edge]
+foreach {strip halo} [concat $west_gaps $east_gaps] {
+  if {$strip ne "" && [lsearch -exact [dict keys $strip_weight] $strip] < 0} {
+    error "strip $strip has no weight in strip_weight"
+  }
 }
 
 # ---------------------------------------------------------------- outline
@@ -152,47 +187,30 @@ proc clear_floorplan {} {
   }
 }
 
-proc place_columns {core_lx core_ly core_width core_height} {
-  set free_west [expr {($core_width - $::window_width) / 2.0 - [side_fixed_width $::west_columns]}]
-  set free_east [expr {($core_width - $::window_width) / 2.0 - [side_fixed_width $::east_columns]}]
-  if {$free_west < 0 || $free_east < 0} {
-    error "columns do not fit: [format %.1f $free_west] um left west, [format %.1f $free_east] um east"
-  }
-
-  # strip widths by weight, each side on its own
-  set weight_west 0.0
-  set weight_east 0.0
-  foreach {strip weight} $::strip_weight {
-    set first [lindex [split $strip :] 0]
-    if {$strip eq "west_edge" || [lsearch $::west_columns $first] >= 0} {
-      set weight_west [expr {$weight_west + $weight}]
-    } else {
-      set weight_east [expr {$weight_east + $weight}]
+# Strip widths by weight within each side, then columns placed west to east
+# from each side's outer edge.
+proc place_side {side_columns gaps start free} {
+  set total 0.0
+  foreach {strip halo} $gaps {
+    if {$strip ne ""} {
+      set total [expr {$total + [dict get $::strip_weight $strip]}]
     }
   }
-  foreach {strip weight} $::strip_weight {
-    set first [lindex [split $strip :] 0]
-    if {$strip eq "west_edge" || [lsearch $::west_columns $first] >= 0} {
-      set strip_width($strip) [expr {$free_west * $weight / $weight_west}]
-    } else {
-      set strip_width($strip) [expr {$free_east * $weight / $weight_east}]
+  set widths {}
+  foreach {strip halo} $gaps {
+    if {$strip ne ""} {
+      dict set widths $strip [expr {$free * [dict get $::strip_weight $strip] / $total}]
     }
   }
 
-  # walk west to east
-  set x [expr {$core_lx + $strip_width(west_edge) + $::macro_halo}]
-  set previous ""
+  set x $start
   set layout {}
-  foreach column $::column_names {
-    if {$previous ne ""} {
-      if {$previous eq $::window_after_column} {
-        set x [expr {$x + 2 * $::macro_halo + $::window_width}]
-      } elseif {$::column_facing($previous) eq "east"} {
-        set x [expr {$x + 2 * $::macro_halo + $strip_width($previous:$column)}]
-      }
-    }
+  set index 0
+  foreach {strip halo} [lrange $gaps 0 end-2] {
+    set x [expr {$x + $halo + ($strip eq "" ? 0.0 : [dict get $widths $strip])}]
+    set column [lindex $side_columns $index]
     set x [snap $x $::site_width]
-    set y [snap [expr {$core_ly + ($core_height - $::column_height($column)) / 2.0}] $::row_height]
+    set y [snap [expr {$::core_ly + ($::core_height - $::column_height($column)) / 2.0}] $::row_height]
     foreach name $::column_stack($column) {
       set inst [$::block findInst $name]
       set master [[$inst getMaster] getName]
@@ -203,9 +221,22 @@ proc place_columns {core_lx core_ly core_width core_height} {
     }
     lappend layout $column [format %.2f $x]
     set x [expr {$x + $::column_width}]
-    set previous $column
+    incr index
   }
-  return [list $layout [array get strip_width]]
+  return [list $layout $widths]
+}
+
+proc place_columns {core_lx core_width} {
+  set half [expr {($core_width - $::window_width) / 2.0}]
+  set free_west [expr {$half - [side_fixed_width $::west_gaps [llength $::west_columns]]}]
+  set free_east [expr {$half - [side_fixed_width $::east_gaps [llength $::east_columns]]}]
+  if {$free_west < 0 || $free_east < 0} {
+    error "columns do not fit: [format %.1f $free_west] um left west, [format %.1f $free_east] um east"
+  }
+  lassign [place_side $::west_columns $::west_gaps $core_lx $free_west] west_layout west_widths
+  lassign [place_side $::east_columns $::east_gaps [expr {$core_lx + $half + $::window_width}] $free_east] \
+    east_layout east_widths
+  return [list [concat $west_layout $east_layout] [dict merge $west_widths $east_widths]]
 }
 
 proc measure_rows {} {
@@ -253,7 +284,7 @@ for {set round 1} {$round <= 6} {incr round} {
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]] \
     -site $site
-  lassign [place_columns $core_lx $core_ly $core_width $core_height] column_x strip_list
+  lassign [place_columns $core_lx $core_width] column_x strip_list
   tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -369,6 +400,38 @@ foreach side {north south} {
   puts "floorplan: region pass_$side {$box} holds $count stage flops"
 }
 
+# ---------------------------------------------------------------- port slice regions
+
+foreach {side patterns} $port_slices {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst]} { continue }
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no flop matches the $side port slices {$patterns}"
+  }
+  if {$side eq "west"} {
+    set box [list $core_lx $core_ly [expr {$core_lx + $port_slice_depth}] $core_uy]
+  } else {
+    set box [list [expr {$core_ux - $port_slice_depth}] $core_ly $core_ux $core_uy]
+  }
+  set region [odb::dbRegion_create $block slices_$side]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region slices_$side]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  puts "floorplan: region slices_$side {$box} holds [llength $flops] port slice flops"
+}
+
 # ---------------------------------------------------------------- tracks
 
 source $platform_dir/openRoad/make_tracks.tcl
@@ -384,7 +447,7 @@ foreach channel [list stdout $report] {
   puts $channel [format "  taps                                           %9.1f um2" $tap_area]
   puts $channel [format "  cells at start of placement                    %9.1f um2" [expr {$cell_area + $tap_area}]]
   puts $channel [format "  free row area for %.0f%%                         %9.1f um2" [expr {100 * $util_target}] $free_area]
-  puts $channel [format "  macros (34)                                    %9.1f um2" $macro_area]
+  puts $channel [format "  macros (%d)                                    %9.1f um2" [llength $macros] $macro_area]
   puts $channel [format "  halos and short row ends                       %9.1f um2" [expr {$core_width * $core_height - $free_area - $macro_area}]]
   puts $channel [format "  core %.3f x %.3f um = %.1f um2, aspect %.3f (4:3 is 0.750)" \
     $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_height / $core_width}]]
@@ -393,7 +456,10 @@ foreach channel [list stdout $report] {
   puts $channel [format "  utilization with macros over the core       %.2f%%" \
     [expr {100 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
   puts $channel "Columns, west edge x in um: $column_x"
-  puts $channel "Strips, width in um: $strip_list"
+  puts $channel "Strips, width in um:"
+  dict for {strip width} $strip_list {
+    puts $channel [format "  %-24s %6.2f" $strip $width]
+  }
   puts $channel [format "Pass-through window x %.3f to %.3f um" $window_lx $window_ux]
 }
 close $report

@@ -82,56 +82,76 @@ set macro_halo 2.0
 set macro_pitch(fakeram_256x64) [expr {156 * $row_height}]
 set macro_pitch(fakeram_256x128) [expr {312 * $row_height}]
 
-# Macro groups, found by master and instance name. The groups' counts are
-# fixed by the architecture, and the floorplan stops if any count differs.
+# The column plan below is written for this lane count, and the floorplan
+# stops if the package sets another.
+set plan_lanes 2
+
+# Macro groups, found by master and instance name, with the count that the
+# floorplan expects. The lanes' count follows LANES.
 set macro_group(context) {fakeram_256x64 {(^|[./])u_control[./].*ctx} 10}
 set macro_group(key) {fakeram_256x64 {(^|[./])u_control[./].*key} 16}
-set macro_group(lane) {fakeram_256x128 {(^|[./])u_lane\\?\[([0-9]+)\\?\]} 8}
+set macro_group(lane) [list fakeram_256x128 {(^|[./])u_lane\\?\[([0-9]+)\\?\]} [expr {2 * $plan_lanes}]]
 
-# Within a group, macros go in this order of name fragments: the context
-# pipeline's own words first, nearest the transport side, then the salts,
-# which travel with the keys; the key sets in turn.
+# Within a group, macros go in this order of name fragments. The context
+# pipeline's own words come first, then the salts, which travel with the
+# keys. Keys go by word: the four sets' copies of one key word feed one 4:1
+# selection into the key field, so each column holds one word of every set.
 set macro_order(context) {bitmap highest state transmit rx_salt tx_salt}
-set macro_order(key) {rx0 rx1 tx0 tx1}
+set macro_order(key) {_0. _1. _2. _3.}
 
-# Columns from west to east. Each entry is the column name, the macros that
-# it stacks from south to north, and the side its pins face. Pairs face one
-# shared channel. The context pair sits next to the transport front end, the
-# key pair next to the management front end. 26 macros of 256x64 do not fill
-# five columns of five plus one in each lane column, so the key store keeps
-# its last macro on top of the lane 3 column, next to the key field.
+# Columns from west to east, four macros high (168.5 um). At 56% the 4:3
+# core is about 205 um high, so five 256x64 (210.6 um) with their halos do
+# not fit. Each entry is the column name, the macros that it stacks from
+# south to north, and the side its pins face. Facing pairs share a channel,
+# and columns back to back abut. The window lies between the two lane
+# columns, whose pins face it. The short context column faces the transport
+# front end at the west edge.
 set columns {
-  ctx_west  {context 0 5}          east
-  ctx_east  {context 5 5}          west
-  lane0     {lane 0 2}             east
-  lane1     {lane 1 2}             west
-  lane2     {lane 2 2}             east
-  lane3     {lane 3 2 key 15 1}    west
-  key_west  {key 10 5}             east
-  key_mid   {key 5 5}              west
-  key_east  {key 0 5}              east
+  ctx_check   {context 0 2}   west
+  ctx_state   {context 2 4}   east
+  ctx_salts   {context 6 4}   west
+  lane0       {lane 0 2}      east
+  lane1       {lane 1 2}      west
+  key_word0   {key 0 4}       east
+  key_word1   {key 4 4}       west
+  key_word2   {key 8 4}       east
+  key_word3   {key 12 4}      west
 }
 
-# the pass-through window, centred on the die between lane 1 and lane 2
+# the pass-through window, centred on the die between the lane columns
 set window_width 64.0
-set window_after_column lane1
+set window_after_column lane0
 
 # Logic strips and channels share the width that the columns and the window
-# leave, weighted by the cells each is expected to hold (thousands of cells
-# of the architecture's estimates, with the read registers and SRAM hold
-# cells counted in the channel next to the pins).
+# leave on each side of the window, weighted by the cells each is expected
+# to hold. West of the window the transport front end, the context pipeline
+# and lane 0; east of it lane 1, the key field and the management front end.
+# The east side has five columns against four, so its strips are narrow, and
+# the bands above and below the columns take what they leave.
 set strip_weight {
-  west_edge       10
-  ctx_west:ctx_east 8
-  lane0:lane1     12
-  lane2:lane3     12
-  key_west:key_mid 6
-  east_edge       6
+  west_edge             10
+  ctx_state:ctx_salts   5
+  lane0:window          8
+  window:lane1          8
+  key_word0:key_word1   2
+  key_word2:key_word3   2
+  east_edge             10
 }
 
 # pass-through stage regions, 4 um inside the 20 um bound of the placement rule
 set stage_depth 16.0
 set stage_bound 20.0
+
+# The stream ports' register slices, and the reset synchronizers that gate
+# their handshakes, stand in regions along their own edge, found by instance
+# name. Their ports' budgets leave about 470 ps (transport)
+# and 515 ps (management) inside, and without the regions the placer drew the
+# management slices toward the lanes, up to 280 um from their pins.
+set port_slices {
+  west {(^|[./])u_rx[./]u_slice[./] (^|[./])u_tx[./]u_out[./] (^|[./])u_west_reset[./]}
+  east {(^|[./])u_mg[./]u_slice[./] (^|[./])u_mg_out[./]u_out[./] (^|[./])u_east_reset[./]}
+}
+set port_slice_depth 20.0
 
 # ---------------------------------------------------------------- pins
 
@@ -182,7 +202,7 @@ set scan_map {
   DFFHQNx2 SDFHx2
   DFFHQNx3 SDFHx3
 }
-set scan_exclude {(^|[./])u_(core|dp)_reset[./]}
+set scan_exclude {(^|[./])u_(core|dp|west|east)_reset[./]}
 
 # Core flops shift only on the test controller's enable, which opens after
 # the key registers are cleared on test entry. Synthesis may rename that net,
@@ -202,8 +222,10 @@ proc is_sequential {master} {
   return [expr {[lsearch $pins CLK] >= 0 && ([lsearch $pins QN] >= 0 || [lsearch $pins Q] >= 0)}]
 }
 
+set package_file [env_or PACKAGE $project_dir/rtl/smse_pkg.sv]
+
 proc package_constant {name} {
-  set file [open $::project_dir/rtl/smse_pkg.sv]
+  set file [open $::package_file]
   set text [read $file]
   close $file
   if {![regexp "localparam int $name = (\[0-9\]+);" $text -> value]} {
@@ -220,6 +242,7 @@ set route_layer_min M2
 set route_layer_max M7
 set clock_layer_min M4
 set place_density 0.62
+set place_setup_margin 10.0
 set tap_distance 25
 
 # spare islands for the two ECOs, next to the context commit and configuration logic
