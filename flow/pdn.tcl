@@ -27,9 +27,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 takes the rails up and crosses the macros' M4 supply pins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 3.6
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch(M5) -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch(M6) -offset 2.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch(M7) -offset 3.6
 
 # Bump centres: columns and rows every half pitch, alternating VSS and VDD,
 # centred on the die with each pad wholly on it.

@@ -186,6 +186,15 @@ set bundle_width 2.0
 set bundle_pitch 6.0
 set bundle_count 3
 
+# Strap pitch of each rail below M8. On the design's netlist at four lanes,
+# VSS dropped 3.17% with 5.4 um on M5 and 10.8 um on M7. M5 at 2.7 um halves
+# the M1 and M2 rail run to the nearest via stack, where a clock gate or a
+# cluster of busy flops draws its current, and M7 at 5.4 um carries the
+# current from the bump rows out to the bands between them and the die edge.
+set strap_pitch(M5) 2.7
+set strap_pitch(M6) 10.8
+set strap_pitch(M7) 5.4
+
 # layer resistance for M8 and M9, which the platform leaves at zero
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
