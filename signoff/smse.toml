@@ -1,5 +1,6 @@
 # Sign-off configuration of the base design
-include = "signoff/smse.limits.toml"
+# The bump feed points are written from the power grid by the flow (make bumps).
+include = ["signoff/smse.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -78,6 +79,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_dp_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, so in shift the reset pins reach the flops directly"
-
-[power]
-# Bump feed points go here once the power grid is laid out.
