@@ -81,7 +81,9 @@ lanes gives 123,506 cells with three lanes and 94,849 with two, both with
 the clock met by the layout estimate. Only two lanes leave room under the
 machine's limit, so the sizing parameter has to come down to 2, or the lane
 has to get smaller, before the flow goes past placement. The floorplan is
-also sized from this count, so its outline grows with it.
+also sized from this count, so its outline grows with it. At four lanes the
+40 core scan chains would also hold 761 or 762 flops each, against about
+500 planned. The sizing parameter was then set to 2.
 
 Not checked here: hold (synthesis does not time it), the shift mode, and any
 timing with a real clock tree or wires.
