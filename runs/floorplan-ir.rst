@@ -53,11 +53,69 @@ side of the window. The grid needs more metal there before the clock tree
 adds its power, for example M7 straps at half the pitch over the window and
 the lane channels.
 
+At two lanes
+------------
+
+With two lanes the die shrank to 276 x 207 um (20 VDD and 24 VSS bumps) and
+the macros to 98 mW. The placed netlist drew 148 mW in all at the same
+activity, 50 mW of it logic. On the unchanged grid VDD dropped more than at
+four lanes despite the lower power, since the smaller die has 20 VDD bumps
+against 30, and the two lanes now sit together in and beside the window,
+where their clock gates and busy registers draw most of the logic current.
+
+A map of the drop in 20 um squares showed two things. The worst points were
+single clock gates and dense flop rows, 8 to 10 mV above the squares around
+them, which is the M1 and M2 rail run to the next M5 strap. And each rail
+dropped most in the band between its outermost bump row and the die edge
+(VDD to the south, VSS to the north, 41 um deep), which is fed along M7.
+
+We tried, on an earlier two-lane netlist, one lever at a time on the same
+placement:
+
+===========================================  =========  =========
+grid                                         VDD        VSS
+===========================================  =========  =========
+first grid                                   2.55%      2.54%
+M8 straps between the bump-row bundles       2.55%      2.54%
+M5 at 2.7 um                                 2.03%      1.69%
+M5 at 2.7 um, M6 at 5.4 um                   1.78%      1.39%
+M5 at 2.7 um, M7 at 5.4 um                   1.57%      1.40%
+M5 at 2.7 um, M6 and M7 at 5.4 um            1.42%      1.24%
+===========================================  =========  =========
+
+The extra M8 straps (one of each rail 9.5 um to either side of the other
+rail's bundles) changed nothing, so they were left out. The grid now has M5
+straps every 2.7 um and M7 straps every 5.4 um for each rail. M6 stays at
+10.8 um, since it is the only horizontal layer over the macro columns and
+the placement's congestion is mostly horizontal.
+
+On the design's two-lane netlist, placed as the two-lane placement record
+describes:
+
+=====================================  ==========  ==========
+grid                                   VDD         VSS
+=====================================  ==========  ==========
+first grid, four lanes                 2.28%       3.17%
+first grid, two lanes                  2.72%       2.62%
+M5 at 2.7 um, M7 at 5.4 um, two lanes  1.69%       1.40%
+=====================================  ==========  ==========
+
+The worst VDD point is now lane 0's ChaCha20 state clock gate in the window
+(124, 66 um, 11.8 mV), and the worst VSS point a row of lane 1 hold-ring
+flops on the top row of the north band (63, 206 um, 9.8 mV).
+
+The denser straps cost routing room. The grid takes about a seventh of the
+M5 tracks and a quarter of the M7 tracks, against half that before. Global
+routing after placement found 968 gcell edges over their adjusted capacity
+(547 with the first grid on the same netlist), all with free tracks, so
+nothing overflowed.
+
 Notes
 -----
 
 These are estimates. The logic power rests on an assumed activity, the SRAM
 views are abstract, and the clock tree will add power. The limit is 3% on
-each rail, so there is about one point of margin. Sign-off feeds the grid at
+each rail, so the two-lane grid leaves 1.3 points of margin for the tree and
+the workload's real activity. Sign-off feeds the grid at
 points on the M9 straps under each pad, which ``flow/bumps.py`` writes from
 the same bump centres; those were not yet run through sign-off.
