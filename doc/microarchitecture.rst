@@ -4,8 +4,9 @@ Micro-architecture
 This is how the engine is split into units and what crosses between them.
 The ports and formats seen from outside are in the interface document, and
 this document only adds the internal boundaries. All units but the
-pass-through run on ``clk_core`` with the synchronous, active-high reset
-``rst`` from the core reset synchronizer.
+pass-through run on ``clk_core`` with a synchronous, active-high reset
+``rst``, which each unit takes from a reset flop of its own behind the core
+reset synchronizer (see Resets).
 
 Units and instances
 -------------------
@@ -13,7 +14,7 @@ Units and instances
 ================  =====================  ===================================================
 instance          module                 job
 ================  =====================  ===================================================
-u_core_reset      smse_reset_sync        ``rst_core_n`` to ``rst`` on clk_core
+u_core_reset      smse_reset_sync        ``rst_core_n`` to ``rst_core`` on clk_core
 u_west_reset      smse_reset_sync        ``rst_core_n`` to the gate of the ``tr_*`` handshakes
 u_east_reset      smse_reset_sync        ``rst_core_n`` to the gate of the ``mg_*`` handshakes
 u_dp_reset        smse_reset_sync        ``rst_dp_n`` to the pass-through reset on clk_dp
@@ -319,14 +320,41 @@ Resets
 
 ``rst_core_n`` has three synchronizers on ``clk_core``. ``u_core_reset``
 resets the units, and ``u_west_reset`` and ``u_east_reset`` drive only the
-handshake gates of their edge's streams. These two are placed by their pins,
-so the gating net is a few gates long and doesn't hang on the core reset
-tree, which reaches every flop.
+handshake gates of their edge's streams (and ``mg_irq``). These two are
+placed by their pins, so the gating net is a few gates long and doesn't hang
+on the core reset tree, which reaches every flop.
 
-The pin rises asynchronously, so the synchronizers can release on edges one
-cycle apart. That never moves a beat. The slice flops behind the gates are 0
+The output of ``u_core_reset`` (``rst_core``) feeds one plain flop per unit in
+the top, and that flop is the unit's ``rst``:
+
+==============  ===========================
+flop            unit
+==============  ===========================
+rst_rx          u_rx
+rst_mg          u_mg
+rst_dispatch    u_dispatch
+rst_lane[i]     u_lane[i]
+rst_control     u_control
+rst_tx          u_tx
+rst_mg_out      u_mg_out
+==============  ===========================
+
+So the synchronizer drives about ten loads, and each unit's reset net, which
+reaches a few thousand flops and the clock-gate enables, starts a full cycle
+from its own flop and can be buffered across the unit. All units leave reset
+on the same edge, one cycle after ``rst_core`` falls. On assertion the units
+see the reset one edge late, which only lets them run one more cycle after
+the port gates have closed. The test controller (``u_test``) takes
+``rst_core`` itself, because a reset flop on a scan chain would clear its
+``test_seen`` flop in mid-shift. The interrupt is gated by ``u_east_reset``
+in the top, since the control unit's own reset comes an edge late.
+
+The port gates open one edge before the units leave reset, because the
+units' reset passes one more flop. The pin rises asynchronously, so the
+synchronizers can also resolve on edges one cycle apart, which moves that by a
+cycle either way. That never moves a beat. The slice flops behind the gates are 0
 while the core reset is active, and afterwards the input slices keep
 ``tready`` low while ``busy`` (the 256-cycle sweep), and the output slices
 have nothing to send before the first input beat. A gate that opens a cycle
 before the units leave reset therefore passes a 0, and one that opens a cycle
-late holds back nothing. On assertion all three act at once.
+late holds back nothing. On assertion the port gates act at once.

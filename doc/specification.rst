@@ -46,15 +46,19 @@ clk_dp        1000 ps     the two pass-through stages each way, 1,248 flops
 
 The two clocks are asynchronous and no signal crosses between them. Each
 reset is synchronized in its own domain by two flops with asynchronous reset,
-and asserts asynchronously. All other flops use the synchronized reset
-synchronously, because ASAP7 scan flops have no asynchronous reset. The
-synchronized reset is ORed into every clock-gate enable, so gated registers
-see it too.
+and asserts asynchronously. The core reset then passes one flop for each
+unit, so every unit's reset net starts a cycle after the synchronizer and all
+units leave reset on the same edge. The stream handshakes and ``mg_irq`` are
+gated by two more synchronizers of ``rst_core_n``, one at each edge, which act
+at once. All other flops use the reset synchronously, because ASAP7 scan
+flops have no asynchronous reset. A unit's reset is ORed into every
+clock-gate enable of the unit, so gated registers see it too.
 
-The minimum reset length is 8 cycles of the reset's own clock. Two edges
-clear the synchronizer, and one more edge with the synchronous reset active
-clears every pipeline register. The rest is margin for the reset gating of
-the stream handshakes, which acts at once. After ``rst_core_n`` rises the
+The minimum reset length is 8 cycles of the reset's own clock. The
+synchronizers and the handshake gates assert at once, the units' reset flops
+take the reset on the next edge, and the edge after clears every pipeline
+register. Release takes two edges in the synchronizer and one in the reset
+flops. The rest is margin. After ``rst_core_n`` rises the
 sweep writes zeros to all 256 addresses of the 26 context and key macros
 (256 cycles), so the first beat is accepted within 300 cycles.
 

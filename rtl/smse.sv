@@ -51,7 +51,7 @@ module smse
 );
 
   // resets
-  logic rst;
+  logic rst_core;
   logic rst_west;
   logic rst_east;
   logic rst_dp;
@@ -60,7 +60,7 @@ module smse
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out   (rst)
+    .rst_out   (rst_core)
   );
 
   // The stream handshake gates take the core reset from synchronizers of
@@ -86,13 +86,36 @@ module smse
     .rst_out   (rst_dp)
   );
 
+  // Every unit takes the core reset from a flop of its own, so the
+  // synchronizer drives about ten flops and each unit's reset net starts a
+  // full cycle ahead. All units leave reset on the same edge.
+  logic             rst_rx;
+  logic             rst_mg;
+  logic             rst_dispatch;
+  logic [LANES-1:0] rst_lane;
+  logic             rst_control;
+  logic             rst_tx;
+  logic             rst_mg_out;
+
+  always_ff @(posedge clk_core) begin
+    rst_rx <= rst_core;
+    rst_mg <= rst_core;
+    rst_dispatch <= rst_core;
+    rst_lane <= {LANES{rst_core}};
+    rst_control <= rst_core;
+    rst_tx <= rst_core;
+    rst_mg_out <= rst_core;
+  end
+
   // test entry; the scan stitcher drives the core chains' SE from this net
+  // The test controller takes the synchronizer's output itself: a reset flop
+  // on a scan chain would clear test_seen in mid-shift and close the scan enable.
   logic key_clear;
   logic scan_enable_core;
 
   smse_test_ctrl u_test (
     .clk              (clk_core),
-    .rst              (rst),
+    .rst              (rst_core),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .key_clear        (key_clear),
@@ -114,6 +137,7 @@ module smse
 
   // control signals
   logic        busy;
+  logic        irq;
   logic [15:0] timeout_cycles;
 
   logic        rx_check_valid;
@@ -204,7 +228,7 @@ module smse
   // transport receive
   smse_rx u_rx (
     .clk            (clk_core),
-    .rst            (rst),
+    .rst            (rst_rx),
     .port_rst       (rst_west),
     .busy           (busy),
     .tr_in_tdata    (tr_in_tdata),
@@ -244,7 +268,7 @@ module smse
   // management input
   smse_mg_in u_mg (
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (rst_mg),
     .port_rst          (rst_east),
     .busy              (busy),
     .mg_in_tdata       (mg_in_tdata),
@@ -339,7 +363,7 @@ module smse
   // dispatch
   smse_dispatch u_dispatch (
     .clk            (clk_core),
-    .rst            (rst),
+    .rst            (rst_dispatch),
     .rx_job_valid   (rx_job_valid),
     .rx_job_ready   (rx_job_ready),
     .rx_job_id      (rx_job_id),
@@ -383,7 +407,7 @@ module smse
   for (genvar i = 0; i < LANES; i++) begin : u_lane
     smse_lane u_lane (
       .clk                 (clk_core),
-      .rst                 (rst),
+      .rst                 (rst_lane[i]),
       .key_clear           (key_clear),
       .scan_enable_core    (scan_enable_core),
       .job_valid           (lane_job_valid[i]),
@@ -438,7 +462,7 @@ module smse
   // context, keys, in-flight records, registers
   smse_control u_control (
     .clk                 (clk_core),
-    .rst                 (rst),
+    .rst                 (rst_control),
     .test_mode           (test_mode),
     .key_clear           (key_clear),
     .busy                (busy),
@@ -506,13 +530,17 @@ module smse
     .event_refused       (event_refused),
     .event_dropped       (event_dropped),
     .timeout_cycles      (timeout_cycles),
-    .mg_irq              (mg_irq)
+    .mg_irq              (irq)
   );
+
+  // The control unit's reset comes an edge after rst_core_n falls, so the
+  // interrupt is dropped at once by the east synchronizer, as the handshakes are.
+  assign mg_irq = irq && !rst_east;
 
   // transport transmit
   smse_tx_out u_tx (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst             (rst_tx),
     .port_rst        (rst_west),
     .order_valid     (wrap_order_valid),
     .order_ready     (wrap_order_ready),
@@ -533,7 +561,7 @@ module smse
   // management output
   smse_mg_out u_mg_out (
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (rst_mg_out),
     .port_rst          (rst_east),
     .refuse_valid      (refuse_valid),
     .refuse_ready      (refuse_ready),
