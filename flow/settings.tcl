@@ -144,8 +144,8 @@ set stage_bound 20.0
 
 # The stream ports' register slices, and the reset synchronizers that gate
 # their handshakes, stand in regions along their own edge, found by instance
-# name. Their ports' budgets leave about 470 ps (transport)
-# and 515 ps (management) inside, and without the regions the placer drew the
+# name. Their ports' budgets leave about 470 ps (transport) and 515 ps
+# (management) inside, and without the regions the placer drew the
 # management slices toward the lanes, up to 280 um from their pins.
 set port_slices {
   west {(^|[./])u_rx[./]u_slice[./] (^|[./])u_tx[./]u_out[./] (^|[./])u_west_reset[./]}
