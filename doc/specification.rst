@@ -51,16 +51,20 @@ unit, so every unit's reset net starts a cycle after the synchronizer and all
 units leave reset on the same edge. The stream handshakes and ``mg_irq`` are
 gated by two more synchronizers of ``rst_core_n``, one at each edge, which act
 at once. All other flops use the reset synchronously, because ASAP7 scan
-flops have no asynchronous reset. A unit's reset is ORed into every
-clock-gate enable of the unit, so gated registers see it too.
+flops have no asynchronous reset. Control flops (valid bits, state machines,
+counters and pointers) take the synchronous reset, and wide data registers
+that are always written before they are read (ChaCha20 state and key stream,
+Poly1305 sums and products, slice and FIFO words) take none, though those
+that hold key material are still cleared on test entry. A unit's reset is
+ORed into every clock-gate enable of the unit, so gated registers see it too.
 
 The minimum reset length is 8 cycles of the reset's own clock. The
 synchronizers and the handshake gates assert at once, the units' reset flops
 take the reset on the next edge, and the edge after clears every pipeline
 register. Release takes two edges in the synchronizer and one in the reset
-flops. The rest is margin. After ``rst_core_n`` rises the
-sweep writes zeros to all 256 addresses of the 26 context and key macros
-(256 cycles), so the first beat is accepted within 300 cycles.
+flops. The rest is margin. After ``rst_core_n`` rises the sweep writes zeros
+to all 256 addresses of the 26 context and key macros (256 cycles), so the
+first beat is accepted within 300 cycles.
 
 The modes are ``func`` (both clocks at speed, ``scan_en`` and ``test_mode``
 held at 0) and ``shift`` (scan shift, both clocks at 10 ns).

@@ -150,9 +150,11 @@ module smse_chacha_core (
     end
   end
 
+  // Data registers take no reset, since a block is loaded before they are
+  // read; key_clear still empties every one that holds key material.
   always_comb begin
     for (int word = 0; word < 16; word++) begin
-      if (clear) begin
+      if (key_clear) begin
         state_next[word] = '0;
       end else if (load) begin
         state_next[word] = init_words[word];
@@ -168,15 +170,16 @@ module smse_chacha_core (
 
   // input words held for the final addition
   always_ff @(posedge held_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       held_key <= '0;
-      held_counter <= '0;
-      held_nonce <= '0;
     end else begin
       held_key <= next_key;
-      held_counter <= next_counter;
-      held_nonce <= next_nonce;
     end
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_counter <= next_counter;
+    held_nonce <= next_nonce;
   end
 
   always_comb begin
@@ -195,7 +198,7 @@ module smse_chacha_core (
   // final addition into the keystream register
   always_ff @(posedge keystream_clk) begin
     for (int word = 0; word < 16; word++) begin
-      if (clear) begin
+      if (key_clear) begin
         keystream[word] <= '0;
       end else begin
         keystream[word] <= state[word] + input_words[word];

@@ -227,8 +227,10 @@ module smse_poly1305 (
   );
 
   // key shadow and running key
+  // Data registers take no reset, since each is written before it is read;
+  // key_clear still empties every one that holds key material.
   always_ff @(posedge shadow_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       shadow_key <= '0;
     end else begin
       shadow_key <= key;
@@ -236,7 +238,7 @@ module smse_poly1305 (
   end
 
   always_ff @(posedge key_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       r <= '0;
       s <= '0;
     end else begin
@@ -265,7 +267,7 @@ module smse_poly1305 (
   );
 
   always_ff @(posedge window_clk) begin
-    if (clear | promote | sum_step) begin
+    if (key_clear | promote | sum_step) begin
       window_sum <= '0;
       window_carry <= '0;
       low_sum <= '0;
@@ -303,7 +305,7 @@ module smse_poly1305 (
   );
 
   always_ff @(posedge fold_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       fold_sum <= '0;
       fold_carry <= '0;
     end else begin
@@ -339,7 +341,7 @@ module smse_poly1305 (
 
   // h + m, shifted down a slice at a time while multiplying
   always_ff @(posedge value_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       value <= '0;
     end else if (multiply) begin
       value <= value >> SLICE_WIDTH;
@@ -351,7 +353,7 @@ module smse_poly1305 (
   end
 
   always_ff @(posedge tag_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       tag <= '0;
     end else begin
       tag <= total[127:0];
