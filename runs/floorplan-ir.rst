@@ -56,9 +56,9 @@ the lane channels.
 At two lanes
 ------------
 
-With two lanes the die shrank to 276 x 207 um (20 VDD and 24 VSS bumps) and
-the macros to 98 mW. The placed netlist drew 148 mW in all at the same
-activity, 50 mW of it logic. On the unchanged grid VDD dropped more than at
+With two lanes the die shrank to 275 x 207 um (20 VDD and 24 VSS bumps) and
+the macros to 98 mW. The placed netlist drew 147 mW in all at the same
+activity, 49 mW of it logic. On the unchanged grid VDD dropped more than at
 four lanes despite the lower power, since the smaller die has 20 VDD bumps
 against 30, and the two lanes now sit together in and beside the window,
 where their clock gates and busy registers draw most of the logic current.
@@ -96,18 +96,18 @@ describes:
 grid                                   VDD         VSS
 =====================================  ==========  ==========
 first grid, four lanes                 2.28%       3.17%
-first grid, two lanes                  2.72%       2.62%
-M5 at 2.7 um, M7 at 5.4 um, two lanes  1.69%       1.40%
+first grid, two lanes                  2.40%       2.60%
+M5 at 2.7 um, M7 at 5.4 um, two lanes  1.35%       1.50%
 =====================================  ==========  ==========
 
-The worst VDD point is now lane 0's ChaCha20 state clock gate in the window
-(124, 66 um, 11.8 mV), and the worst VSS point a row of lane 1 hold-ring
-flops on the top row of the north band (63, 206 um, 9.8 mV).
+The worst VDD point is now a row of lane 1 wrap-ring flops on the bottom row
+of the south band (216, 2 um, 9.5 mV), and the worst VSS point lane 1's
+ChaCha20 keystream clock gate in the window (139, 102 um, 10.5 mV).
 
 The denser straps cost routing room. The grid takes about a seventh of the
 M5 tracks and a quarter of the M7 tracks, against half that before. Global
-routing after placement found 968 gcell edges over their adjusted capacity
-(547 with the first grid on the same netlist), all with free tracks, so
+routing after placement found 807 gcell edges over their adjusted capacity
+(529 with the first grid on the same netlist), all with free tracks, so
 nothing overflowed.
 
 Notes
@@ -115,7 +115,7 @@ Notes
 
 These are estimates. The logic power rests on an assumed activity, the SRAM
 views are abstract, and the clock tree will add power. The limit is 3% on
-each rail, so the two-lane grid leaves 1.3 points of margin for the tree and
+each rail, so the two-lane grid leaves 1.5 points of margin for the tree and
 the workload's real activity. Sign-off feeds the grid at
 points on the M9 straps under each pad, which ``flow/bumps.py`` writes from
 the same bump centres; those were not yet run through sign-off.

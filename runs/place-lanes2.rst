@@ -1,18 +1,18 @@
 Placement at two lanes
 ======================
 
-With LANES = 2 the RTL synthesized to 94,636 cells and 20,158 flops, with 30
+With LANES = 2 the RTL synthesized to 93,086 cells and 20,166 flops, with 30
 macros: 26 of 256x64 (10 context, 16 key) and 4 of 256x128 (an input and a
 hold buffer for each lane). The RTL had the stream handshakes gated from the
-west and east reset synchronizers, and not yet the per-unit reset flops.
-This run took it through the floorplan, pins, power grid, scan swap and
-placement with setup repair, all at SS with 5% OCV and the functional
-constraints, clocks ideal.
+west and east reset synchronizers and a reset flop for each unit. This run
+took it through the floorplan, pins, power grid, scan swap and placement
+with setup repair, timed at SS with 5% OCV and the functional constraints,
+clocks ideal.
 
 Floorplan
 ---------
 
-At 56% of the free rows and 4:3, the core comes to 273.6 x 205.2 um. A
+At 56% of the free rows and 4:3, the core comes to 273.1 x 204.9 um. A
 column of five 256x64 is 210.6 um, and with its halos it no longer fits, so
 every column is four macros high (168.5 um) and stands centred, with a band
 of about 18 um of rows above and below it. The 34 quarter-column units (26
@@ -45,14 +45,13 @@ in one 4:1 selection in its own channel. Columns back to back abut.
 The half column sits on the west side, which leaves the east side five
 columns against four. The west side holds the larger front end (receive,
 transmit, dispatch and the context pipeline), so it gets the room: its
-strips are 13.0 um (transport), 6.5 um (context channel) and 10.4 um (lane
-0), against 3.4 um (lane 1), 0.8 um for each key channel and 4.2 um for the
+strips are 12.9 um (transport), 6.5 um (context channel) and 10.3 um (lane
+0), against 3.3 um (lane 1), 0.8 um for each key channel and 4.1 um for the
 management edge. The bands above and below the columns take the rest.
 
 The stream register slices and the edge reset synchronizers stand in
 regions 20 um deep along their own edge. Without them the placer drew the
-management slices 110 to 160 um toward the lanes, and a management output
-path ran 280 um.
+management output slice a median 161 um from its pins, toward the lanes.
 
 Figures
 -------
@@ -60,22 +59,25 @@ Figures
 ==================================  ============================================
 figure                              value
 ==================================  ============================================
-cells at start of placement         15,711 um2 (netlist 13,961, scan 1,469,
-                                    taps 282)
-core                                273.62 x 205.20 um, aspect 0.750
-utilization over free rows          55.97% (70.51% with macros)
-utilization after repair            59.26%
-placed cells, taps aside            107,558
-SLVT cells after repair             8.3%
+cells at start of placement         15,594 um2 (netlist 13,843, scan 1,470,
+                                    taps 281)
+core                                273.08 x 204.93 um, aspect 0.750
+utilization over free rows          55.92% (70.53% with macros)
+utilization after repair            59.24%
+placed cells, taps aside            105,186
+SLVT cells after repair             9.4%
 scan chains, clk_dp                 3 of 416 flops
 scan chains, clk_core               40 of 472 to 473 flops
-worst setup slack at SS             +28.8 ps
+worst setup slack at SS             +30.9 ps
 TNS                                 0
-gcell edges over adjusted capacity  968 (no overflow)
+gcell edges over adjusted capacity  807 (no overflow)
 ==================================  ============================================
 
 The 40 core chains come to 472 and 473 flops, close to the 500 that the
-plan asks, so the chain count stays.
+plan asks, so the chain count stays. Placement added 12,100 cells to the
+netlist's 93,086, nearly all buffers and inverter pairs of the timing-driven
+placer and of repair, so the clock tree and hold repair will take the
+layout past 110,000 cells.
 
 Worst paths
 -----------
@@ -86,80 +88,90 @@ are logic:
 ================================  ================================  ======  =====  =======  ====  =====
 start                             end                               slack   logic  buffers  wire  gates
 ================================  ================================  ======  =====  =======  ====  =====
-lane 1 poly1305 value[21]         lane 1 poly1305 window_sum[90]    28.8    671    53       46    18
-lane 1 chacha state[9][0]         lane 1 chacha keystream[9]        29.9    720    0        45    26
-lane 0 poly1305 r[60]             lane 0 poly1305 window_sum        30.2    676    46       48    19
-lane 1 chacha state[4][14]        lane 1 chacha state[5]            31.2    681    0        73    22
-lane 1 poly1305 phase[0]          lane 1 poly1305 value             31.6    542    150      81    20
-lane 0 chacha state[5][0]         lane 0 chacha state[4]            32.1    707    0        61    26
-lane 0 poly1305 r[85]             lane 0 poly1305 window_carry      32.9    680    36       46    18
-lane 0 chacha state[6][0]         lane 0 chacha state[5]            33.3    698    39       48    22
-lane 0 chacha state[6][0]         lane 0 chacha state[6]            33.9    644    83       54    24
-lane 1 chacha state[4][14]        lane 1 chacha state[7]            34.1    659    0        90    24
+lane 0 chacha held_key[0]         lane 0 chacha keystream[4]        30.9    720    0        40    28
+lane 1 chacha state[14][0]        lane 1 chacha keystream[14]       31.4    732    0        27    29
+lane 1 chacha state[7][0]         lane 1 chacha state[7]            32.1    711    0        41    24
+lane 0 chacha state[10][0]        lane 0 chacha keystream[10]       32.7    714    0        43    26
+lane 0 chacha held_key[128]       lane 0 chacha keystream[8]        33.7    729    0        36    27
+lane 1 chacha state[15][0]        lane 1 chacha keystream[15]       34.1    708    0        27    26
+lane 0 chacha state[7][1]         lane 0 chacha keystream[7]        34.2    693    0        39    26
+lane 1 chacha state[7][0]         lane 1 chacha state[4]            34.9    721    0        35    25
+lane 1 poly1305 value[17]         lane 1 poly1305 window_sum        35.3    676    35       62    17
+lane 0 chacha state[4][0]         lane 0 chacha state[4]            35.4    715    0        55    25
 ================================  ================================  ======  =====  =======  ====  =====
 
 Times are in ps: logic is the gates' own delay, buffers the repair buffers
-on the path and wire the nets between them.
-The worst of them, from the placement report::
+on the path and wire the nets between them. The keystream paths are the
+final addition, a 32-bit sum that synthesis built as a carry chain of
+majority gates, since it had room then. The worst, from the placement
+report::
 
-  Startpoint: u_lane[1].u_lane.u_poly1305.value[21]$_SDFFE_PP0P_
-  Endpoint: u_lane[1].u_lane.u_poly1305.window_sum[90]$_SDFF_PP0_
-   67.23   67.23 ^ u_lane[1].u_lane.u_poly1305.value[21]$_SDFFE_PP0P_/QN (SDFHx4_ASAP7_75t_SL)
-   29.11   96.34 v rebuffer16573/Y (INVx1_ASAP7_75t_SL)
-   28.54  124.88 ^ rebuffer5219/Y (INVx1_ASAP7_75t_SL)
-   39.08  163.97 v rebuffer5224/Y (INVx1_ASAP7_75t_SL)
-   38.74  202.70 ^ _122177_/Y (NAND2x1_ASAP7_75t_L)
-   53.95  256.65 v _122180_/SN (FAx1_ASAP7_75t_L)
-   79.15  362.00 v _139202_/SN (FAx1_ASAP7_75t_L)
-   78.76  440.75 v _149024_/SN (FAx1_ASAP7_75t_L)
+  Startpoint: u_lane[0].u_lane.u_chacha.held_key[0]$_SDFF_PP0_
+  Endpoint: u_lane[0].u_lane.u_chacha.keystream[4][31]$_SDFF_PP0_
+   63.25   63.25 v u_lane[0].u_lane.u_chacha.held_key[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+   24.88  106.20 ^ _119354_/Y (AND2x2_ASAP7_75t_SL)
+   29.45  135.64 v _119355_/CON (FAx1_ASAP7_75t_L)
+   38.82  286.02 v _139604_/Y (MAJx2_ASAP7_75t_SL)
+   36.86  322.87 v _139653_/Y (MAJx2_ASAP7_75t_SL)
+   28.39  351.26 v _139655_/Y (MAJx2_ASAP7_75t_SL)
   ...
-   42.63  802.17 ^ _171747_/SN (FAx1_ASAP7_75t_L)
-   26.04  828.21 ^ _175857_/Y (AND2x2_ASAP7_75t_L)
-         828.25   data arrival time
+   28.94  642.90 v _170441_/Y (MAJx2_ASAP7_75t_SL)
+   34.65  748.30 v _173434_/Y (MAJx2_ASAP7_75t_L)
+   33.12  820.74 ^ _174032_/Y (AO33x2_ASAP7_75t_L)
+         820.77   data arrival time
  -27.00  882.00   clock uncertainty
- -24.95  857.05   library setup time
-          28.81   slack (MET)
+ -30.32  851.68   library setup time
+          30.91   slack (MET)
 
 What failed before repair
 -------------------------
 
-Before setup repair the placement was 313 ps short, with 673 failing
-endpoints. The classes, their causes and what took them away:
+Before setup repair the placement was 176 ps short, with 181 failing
+endpoints and -6.7 ns of TNS. The classes, their causes and what took them
+away:
 
 ==========================================  =======  ==========================================
 class                                       slack    cause
 ==========================================  =======  ==========================================
-mg_out_tready to the mg_out slice           -313     the port's ready enables all 290 slice
-                                                     flops; 365 ps outside, 379 ps of wire
-rst_core_n to the key field (max delay)     -295     synchronizer's asynchronous set drives the
-                                                     synchronous reset of every flop, 126 um
-u_tx message_length to the tr_out slice     -141     14 gates of length arithmetic in the beat
-rst_core_n to tr_out_tvalid, mg_irq         -127     pin by the window, 277 um to the west edge
-poly1305 value or r to window_sum, carry    -78      34 rows into 8 full-adder levels, 700 ps
-context op_b_sequence to bitmap_wdata       -21      64-bit H - s, window test and select
-u_mg slice to event_descriptor              -20      decode 126 to 198 um from its slice
-chacha state to state                       -7       the half quarter round, 695 ps
+u_tx message_length to the tr_out slice     -176     20 gates of length arithmetic in the beat,
+                                                     then 298 ps of wire to the west edge
+mg_out source select to its slice           -124     one flop selects 145 bits, 358 ps of wire
+slice skid_valid to its main entry          -103     145 selects along the edge, 602 ps of
+                                                     buffers
+tr_in_tdata to the tr_in slice              -74      410 ps outside, 305 ps of buffers and
+                                                     wire inside
+rst_core_n to tr_out_tvalid                 -68      pin by the window, 277 um to the west edge,
+                                                     499 ps
+u_mg slice to its decode (state, cfg)       -49      decode 130 um from its slice, in the window
+tr_in_tvalid to the tr_in skid entry        -49      the port's valid enables 145 flops
+poly1305 value to window_sum                -40      34 rows into 8 full-adder levels, 612 ps
+chacha state to keystream                   -21      the final addition as a carry chain
 ==========================================  =======  ==========================================
 
-Setup repair at placement (sizing, buffering and rebuilding the cones)
-closed every class. The slice regions made the first class worse before
-repair, since the 290 flops of each slice now spread along 100 um of edge,
-and better after it:
+On the netlist before the reset flops of each unit came in, the worst class
+was rst_core_n through the core synchronizer's asynchronous set into the
+synchronous reset of every flop (-295 ps at the key field, 126 um and 12
+buffers); that class is gone.
 
-=====================================  ===========  ===========  =============
-run, same netlist                      before       after        gcell edges
-                                       repair       repair       over capacity
-=====================================  ===========  ===========  =============
-no slice regions                       -255.6 ps    +19.5 ps     450
-slice regions                          -313.2 ps    +28.8 ps     968
-=====================================  ===========  ===========  =============
+Setup repair at placement (sizing, buffering and rebuilding the cones)
+closed every class. The slice regions cost some slack and routing room:
+
+==========================================  ===========  ===========  =============
+run, same netlist                           before       after        gcell edges
+                                            repair       repair       over capacity
+==========================================  ===========  ===========  =============
+no slice regions, new grid                  -145.9 ps    +34.4 ps     408
+slice regions, first grid                   -192.9 ps    +27.0 ps     529
+slice regions, new grid                     -175.9 ps    +30.9 ps     807
+==========================================  ===========  ===========  =============
 
 The regions are kept, because the port budgets need the first and last
-flops by the pins once the clock tree is in. They cost about 520 gcell
-edges, and the denser power grid about 420 (547 with the first grid, see
-the drop estimate record). Most of the added edges lie at mid height over
-the context columns, where the transport data cross to the receive logic
-in the window and only M6 runs east to west over the macros.
+flops by the pins once the clock tree is in, and without them the
+management output slice sat 161 um inside. Most of the edges that the
+regions add lie at mid height over the context salt and lane 0 columns,
+where the transport data cross from the west edge to the receive logic in
+the window and only M6 runs east to west over the macros. The denser power
+grid adds the rest (529 edges with the first grid).
 
 What the picture shows
 ----------------------
@@ -167,16 +179,16 @@ What the picture shows
 .. image:: place-lanes2.png
 
 The nine columns stand centred, with the bands above and below them full
-of cells. The window between the lane columns is packed: lane 0's ChaCha20
-and Poly1305 took its south half and lane 1's the north half, rather than
-its west and east halves. The hold rings spread along the north band from
-x = 25 to 230 um, since their wrap ring drains to the west edge and their
-unwrap ring to the east. The transmit and management capture registers lie
-in the south band. The context pipeline stays by its columns (median x
-56 um), and the key field between the key columns and the window. The
-hatched edge regions hold the slices. On the east side two thirds of them
-(377 of 554 flops) went to the corner bands, because the strip beside
-key_word3 is only 4 um wide.
+of cells. The window between the lane columns is packed, and the lanes
+split it from south to north rather than west to east: lane 0's ChaCha20
+and Poly1305 took the south third, lane 1's ChaCha20 the middle and its
+Poly1305 the north. The hold rings spread along the north band from x = 30
+to 230 um, since their wrap ring drains to the west edge and their unwrap
+ring to the east. The key field lies in the south band under the key
+columns. The context pipeline stays between its columns and the window
+(median x 100 um). The hatched edge regions hold the slices. On the east
+side 300 of the 554 slice flops went to the corner bands, because the strip
+beside key_word3 is only 4 um wide.
 
 Early sign-off
 --------------
