@@ -349,6 +349,16 @@ the port gates have closed. The test controller (``u_test``) takes
 ``test_seen`` flop in mid-shift. The interrupt is gated by ``u_east_reset``
 in the top, since the control unit's own reset comes an edge late.
 
+Control flops (valid bits, state machines, counters, pointers) take the
+unit's reset. Wide data registers that are always written before a valid bit
+lets them be read (the engines' state and sums, key and job fields, ring and
+FIFO words, the context pipeline's sequence number and read data) take none,
+which keeps them off the reset nets. The exceptions are the context
+pipeline's salt, state and write data registers, whose reset value is what
+the sweep writes to the macros, and the pass-through stages, whose outputs
+must read 0 after ``rst_dp_n``. ``key_clear`` still empties every register
+that holds key material.
+
 The port gates open one edge before the units leave reset, because the
 units' reset passes one more flop. The pin rises asynchronously, so the
 synchronizers can also resolve on edges one cycle apart, which moves that by a

@@ -128,13 +128,14 @@ module smse_commit
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid <= 1'b0;
-      commit_lane <= '0;
-      commit_entry <= 4'd0;
-      commit_session <= 8'd0;
-      commit_discard <= 1'b0;
-      commit_tag_failure <= 1'b0;
     end else if (!write_cycle) begin
       commit_valid <= (|unwrap_eligible) && (reserved < 3'(ORDER_DEPTH));
+    end
+  end
+
+  // candidate fields, used only with commit_valid
+  always_ff @(posedge clk) begin
+    if (!write_cycle) begin
       commit_lane <= unwrap_pick;
       commit_entry <= pick_entry;
       commit_session <= pick_session;
@@ -192,13 +193,16 @@ module smse_commit
   always_ff @(posedge clk) begin
     if (rst) begin
       wrap_release <= '0;
-      wrap_release_lane <= '0;
-      tx_release_entry <= 4'd0;
     end else if (write_cycle) begin
       wrap_release <= '0;
     end else begin
       wrap_release <= '0;
       wrap_release[wrap_pick] <= (|wrap_eligible) && (wrap_count < 3'(ORDER_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!write_cycle) begin
       wrap_release_lane <= wrap_pick;
       tx_release_entry <= wrap_done_id[wrap_pick][3:0];
     end

@@ -249,10 +249,16 @@ module smse_context_pipe
     if (rst) begin
       op_a <= '0;
       op_b <= '0;
-      op_b_sequence <= 64'd0;
     end else if (write_cycle) begin
       op_a <= op_next;
       op_b <= op_a;
+    end
+  end
+
+  // The sequence number takes no reset, since it is used only under op_b's
+  // valid bit.
+  always_ff @(posedge clk) begin
+    if (write_cycle) begin
       op_b_sequence <= sequence_value;
     end
   end
@@ -405,21 +411,17 @@ module smse_context_pipe
   assign highest_low = (forward && writes[GROUP_HIGHEST]) ? highest_wdata[5:0] : highest_rdata[5:0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      shift_q <= 6'd0;
-      offset_q <= 6'd0;
-    end else if (write_cycle && op_a.commit) begin
+    if (write_cycle && op_a.commit) begin
       shift_q <= sequence_value[5:0] - highest_low;
       offset_q <= highest_low - sequence_value[5:0];
     end
   end
 
+  // The sweep writes the salt and state registers and the write data
+  // registers to the macros, so those keep their reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       salt_q <= 192'd0;
-      bitmap_q <= 64'd0;
-      highest_q <= 64'd0;
-      transmit_q <= 64'd0;
       state_q <= 64'd0;
     end else if (write_cycle && op_a.valid) begin
       if (reads[GROUP_RX_SALT]) begin
@@ -428,6 +430,14 @@ module smse_context_pipe
       if (reads[GROUP_TX_SALT]) begin
         salt_q <= tx_salt_rdata;
       end
+      if (reads[GROUP_STATE]) begin
+        state_q <= (forward && writes[GROUP_STATE]) ? state_wdata : state_rdata;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_cycle && op_a.valid) begin
       if (reads[GROUP_BITMAP]) begin
         bitmap_q <= (forward && writes[GROUP_BITMAP]) ? bitmap_wdata : bitmap_rdata;
       end
@@ -436,9 +446,6 @@ module smse_context_pipe
       end
       if (reads[GROUP_TRANSMIT]) begin
         transmit_q <= (forward && writes[GROUP_TRANSMIT]) ? transmit_wdata : transmit_rdata;
-      end
-      if (reads[GROUP_STATE]) begin
-        state_q <= (forward && writes[GROUP_STATE]) ? state_wdata : state_rdata;
       end
     end
   end

@@ -156,14 +156,16 @@ module smse_ctl_config
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_rsp_valid <= 1'b0;
-      cfg_rsp_status <= STATUS_OK;
-      rsp_data <= 96'd0;
-      cfg_rsp_write <= 1'b0;
-      cfg_rsp_object <= 8'd0;
-      cfg_rsp_selector <= 8'd0;
-      cfg_rsp_session <= 8'd0;
     end else if (respond_now || ((phase == ISSUED) && op_done)) begin
       cfg_rsp_valid <= 1'b1;
+    end else if (cfg_rsp_ready) begin
+      cfg_rsp_valid <= 1'b0;
+    end
+  end
+
+  // response fields, used only with cfg_rsp_valid
+  always_ff @(posedge clk) begin
+    if (respond_now || ((phase == ISSUED) && op_done)) begin
       cfg_rsp_status <= status;
       rsp_data <= 96'd0;
       if (!cfg_write && (status == STATUS_OK)) begin
@@ -177,8 +179,6 @@ module smse_ctl_config
       cfg_rsp_object <= cfg_object;
       cfg_rsp_selector <= cfg_selector;
       cfg_rsp_session <= cfg_session;
-    end else if (cfg_rsp_ready) begin
-      cfg_rsp_valid <= 1'b0;
     end
   end
 

@@ -26,14 +26,18 @@ module smse_ctl_order_fifo
   assign pop_lane = slots[read_pointer];
 
   always_ff @(posedge clk) begin
+    if (push) begin
+      slots[write_pointer] <= push_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      slots <= '0;
       read_pointer <= 2'd0;
       write_pointer <= 2'd0;
       count <= 3'd0;
     end else begin
       if (push) begin
-        slots[write_pointer] <= push_lane;
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin

@@ -122,8 +122,6 @@ module smse_inflight #(
       aborted <= 16'd0;
       has_pred <= 16'd0;
       has_succ <= 16'd0;
-      succ <= '0;
-      session <= '0;
     end else begin
       // leave: the successor moves to the front
       if (free_valid) begin
@@ -148,12 +146,23 @@ module smse_inflight #(
         aborted[alloc_entry] <= 1'b0;
         has_pred[alloc_entry] <= |tail_match;
         has_succ[alloc_entry] <= 1'b0;
-        session[alloc_entry] <= alloc_session;
         for (int i = 0; i < 16; i++) begin
           if (tail_match[i]) begin
             has_succ[i] <= 1'b1;
-            succ[i] <= alloc_entry;
           end
+        end
+      end
+    end
+  end
+
+  // An entry's session, successor and sequence number take no reset, since
+  // they are written at allocation and read only under its valid bits.
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      session[alloc_entry] <= alloc_session;
+      for (int i = 0; i < 16; i++) begin
+        if (tail_match[i]) begin
+          succ[i] <= alloc_entry;
         end
       end
     end
@@ -164,9 +173,7 @@ module smse_inflight #(
     logic [15:0][63:0] sequence_store;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        sequence_store <= '0;
-      end else if (alloc_valid) begin
+      if (alloc_valid) begin
         sequence_store[alloc_entry] <= alloc_sequence;
       end
     end

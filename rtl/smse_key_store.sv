@@ -47,14 +47,16 @@ module smse_key_store
     if (rst) begin
       port_enable <= 4'd0;
       port_write <= 1'b0;
-      port_address <= 8'd0;
-      port_data <= 1'b0;
     end else begin
       port_enable <= port_enable_next;
       port_write <= port_write_next;
-      port_address <= port_address_next;
-      port_data <= port_data_next;
     end
+  end
+
+  // address and data are used only with an enable
+  always_ff @(posedge clk) begin
+    port_address <= port_address_next;
+    port_data <= port_data_next;
   end
 
   // write data is zero outside a key write, which also serves the sweep
@@ -220,16 +222,19 @@ module smse_key_store
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
-      read_set <= 2'd0;
     end else begin
       read_pending <= (|port_enable) && !port_write;
-      read_set <= port_set;
     end
   end
 
-  // key field register
   always_ff @(posedge clk) begin
-    if (rst || key_clear) begin
+    read_set <= port_set;
+  end
+
+  // Key and salt registers take no reset, since a load writes them before its
+  // valid bit; key_clear still empties them.
+  always_ff @(posedge clk) begin
+    if (key_clear) begin
       field <= 256'd0;
     end else if (read_pending) begin
       field <= macro_rdata[read_set] & {256{!test_mode}};
@@ -238,15 +243,21 @@ module smse_key_store
 
   // key bus register
   always_ff @(posedge clk) begin
-    if (rst || key_clear) begin
+    if (key_clear) begin
       key_rsp_key <= 256'd0;
       key_rsp_salt <= 96'd0;
+    end else if (bus_load) begin
+      key_rsp_key <= field;
+      key_rsp_salt <= bus_salt & {96{!test_mode}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || key_clear) begin
       key_rsp_valid <= '0;
     end else begin
       key_rsp_valid <= '0;
       if (bus_load) begin
-        key_rsp_key <= field;
-        key_rsp_salt <= bus_salt & {96{!test_mode}};
         key_rsp_valid[bus_lane] <= 1'b1;
       end
     end

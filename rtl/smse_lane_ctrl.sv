@@ -131,13 +131,11 @@ module smse_lane_ctrl (
   assign key_req_session = shadow_session;
   assign key_req_gen = shadow_gen;
 
+  // Job fields, the key registers and the queue words take no reset, since
+  // each is written before it is read; key_clear still empties the key and
+  // nonce registers.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      shadow_encrypt <= 1'b0;
-      shadow_session <= '0;
-      shadow_gen <= 1'b0;
-      shadow_blocks <= '0;
-    end else if (accept) begin
+    if (accept) begin
       shadow_encrypt <= job_encrypt;
       shadow_session <= job_session;
       shadow_gen <= job_gen;
@@ -161,7 +159,7 @@ module smse_lane_ctrl (
 
   // The nonce register holds the sequence number until the salt arrives, then salt XOR sequence.
   always_ff @(posedge shadow_nonce_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       shadow_nonce <= '0;
     end else if (accept) begin
       shadow_nonce <= {job_seq, 32'd0};
@@ -171,7 +169,7 @@ module smse_lane_ctrl (
   end
 
   always_ff @(posedge shadow_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       shadow_key <= '0;
     end else begin
       shadow_key <= key_rsp_key;
@@ -206,7 +204,7 @@ module smse_lane_ctrl (
   );
 
   always_ff @(posedge active_clk) begin
-    if (clear) begin
+    if (key_clear) begin
       active_key <= '0;
       active_nonce <= '0;
     end else begin
@@ -246,11 +244,7 @@ module smse_lane_ctrl (
     logic [34:0] fields;
 
     always_ff @(posedge queue_clk[entry]) begin
-      if (rst) begin
-        fields <= '0;
-      end else begin
-        fields <= {job_id, job_length, job_meta};
-      end
+      fields <= {job_id, job_length, job_meta};
     end
 
     assign queue[entry] = fields;

@@ -76,11 +76,7 @@ module smse_lane_input (
     logic [127:0] word;
 
     always_ff @(posedge skid_clk[entry]) begin
-      if (rst) begin
-        word <= '0;
-      end else begin
-        word <= in_data;
-      end
+      word <= in_data;
     end
 
     assign skid[entry] = word;

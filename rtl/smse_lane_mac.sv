@@ -233,11 +233,7 @@ module smse_lane_mac (
   );
 
   always_ff @(posedge word_clk) begin
-    if (rst) begin
-      word <= '0;
-    end else begin
-      word <= read_data;
-    end
+    word <= read_data;
   end
 
 endmodule

@@ -102,9 +102,7 @@ module smse_lane_ring #(
     logic [ENTRY_WIDTH-1:0] fields;
 
     always_ff @(posedge fifo_clk[entry]) begin
-      if (rst) begin
-        fields <= '0;
-      end else if (UNWRAP) begin
+      if (UNWRAP) begin
         fields <= ENTRY_WIDTH'({push_tag_ok, push_entry, push_meta});
       end else begin
         fields <= ENTRY_WIDTH'({push_entry, push_meta});
@@ -217,11 +215,7 @@ module smse_lane_ring #(
     logic [128:0] beat;
 
     always_ff @(posedge buffer_clk[entry]) begin
-      if (rst) begin
-        beat <= '0;
-      end else begin
-        beat <= {landing_last, read_data};
-      end
+      beat <= {landing_last, read_data};
     end
 
     assign buffer[entry] = beat;
@@ -239,11 +233,7 @@ module smse_lane_ring #(
   );
 
   always_ff @(posedge meta_clk) begin
-    if (rst) begin
-      out_meta <= '0;
-    end else begin
-      out_meta <= head[19:0];
-    end
+    out_meta <= head[19:0];
   end
 
   smse_clock_gate u_header_gate (
@@ -254,24 +244,14 @@ module smse_lane_ring #(
   );
 
   always_ff @(posedge header_clk) begin
-    if (rst) begin
-      out_length <= '0;
-    end else begin
-      out_length <= read_data[41:32];
-    end
+    out_length <= read_data[41:32];
   end
 
   if (UNWRAP) begin : g_header_fields
     always_ff @(posedge header_clk) begin
-      if (rst) begin
-        out_seq <= '0;
-        out_session <= '0;
-        out_gen <= 1'b0;
-      end else begin
-        out_seq <= read_data[127:64];
-        out_session <= read_data[15:8];
-        out_gen <= read_data[16];
-      end
+      out_seq <= read_data[127:64];
+      out_session <= read_data[15:8];
+      out_gen <= read_data[16];
     end
   end else begin : g_no_header_fields
     assign out_seq = '0;
