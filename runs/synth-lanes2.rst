@@ -81,9 +81,9 @@ buffers on that net and puts it inside the clock.
 Not checked
 -----------
 
-Placement and placed timing were not run on this netlist, so the -360 ps of
-the first placement is not yet remeasured. Hold, the shift mode and
-equivalence were not run. The control unit's testbench names lanes 2 and 3,
+The netlist of step 3 (93,086 cells) was placed in its own run, which gives
++30.9 ps after repair at SS with no reset path among the worst. The netlist of
+step 4 was not placed. Hold, the shift mode and equivalence were not run. The control unit's testbench names lanes 2 and 3,
 so it fails at two lanes (5 checks). With those lane numbers brought into
 range in a scratch copy it passes in one simulator but not in the four-state
 one, on the RTL before and after step 4 alike.
