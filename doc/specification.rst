@@ -8,7 +8,8 @@ for up to 256 sessions. The host-DMA to flash back-end data buses run straight
 through the block from north to south, with two register stages each way,
 because the chip floorplan has no channel around it.
 
-The block is one flat level in ASAP7 with 34 SRAM macros. The ports, formats
+The block is one flat level in ASAP7 with two AEAD lanes and 30 SRAM macros
+(the size section says why two). The ports, formats
 and rules seen from outside are in the interface document, and the unit
 boundaries in the micro-architecture document. This document gives the plan
 behind them: clocking, the sizes and margins, the floorplan, power and test.
@@ -97,7 +98,7 @@ key and salt bus                 registered at the macro field and again at each
 ===============================  ==============================================================
 
 SLVT cells may be at most 35% of all cells, so SLVT is kept to the ChaCha20
-loops and the port paths. The four Poly1305 arrays alone are about 40% of the
+loops and the port paths. The Poly1305 arrays alone are about a third of the
 cells and use LVT and RVT only.
 
 Throughput
@@ -106,8 +107,8 @@ Throughput
 A record of n payload bytes costs 1 + ceil(n / 64) ChaCha20 blocks, block 0
 giving the Poly1305 key. The largest payload, 992 bytes, takes 17 blocks or
 697 cycles. With no gap between blocks or records, a lane spends exactly 41
-cycles a block, which is the limit of ``block_cycles``. With four lanes that
-is 4 x 64 bytes every 41 cycles, 6.9 GB/s of key stream at 1.1 GHz, against
+cycles a block, which is the limit of ``block_cycles``. With two lanes that
+is 2 x 64 bytes every 41 cycles, 3.4 GB/s of key stream at 1.1 GHz, against
 17.6 GB/s on each 128-bit stream, so the ports never bound the lanes.
 
 The Poly1305 unit sees, per record, the header block, ceil(n / 16) payload
@@ -159,16 +160,31 @@ standard-cell area, taps included, over the core area left free by macros,
 halos and pin channels. It is 56% at the start of placement, with scan flops
 in. The sign-off figure, which counts macros, is reported beside it.
 
-The macros stand in nine columns about 210 um tall, each of five 256x64 or of
-two 256x128 and one 256x64. Columns are mirrored in pairs so that the pins of
-a pair (all on one long side, M4) face one shared channel, which also holds
-the read registers and input hold cells. From west to east: the transport
-front end at the west edge, the context columns, lanes 0 and 1 between their
-buffer columns, the pass-through window, lanes 2 and 3 between theirs, the key
-store columns, and the management front end at the east edge. The context sits
-by the transport front end, since the receive check runs between them, and the
-key store by the management front end, which loads it. The key bus crosses the
-window with a register stage on each side.
+The macros stand in nine columns, each four 256x64 or two 256x128 high
+(168.5 um). The plan's columns of five 256x64 (210.6 um with halos) no longer
+fit the core that 56% gives at two lanes (273 x 205 um). Columns face each
+other in pairs so that the pins of a pair (all on one long side, M4) share one
+channel, which also holds the read registers and input hold cells. From west
+to east:
+
+==========  =====================================  =====================
+column      macros                                 pins face
+==========  =====================================  =====================
+context 1   receive bitmap, highest number         transport front end
+context 2   state, transmit number, receive salts  context 3
+context 3   receive salt, transmit salts           context 2
+lane 0      lane 0 hold and reassembly buffers     the window
+lane 1      lane 1 hold and reassembly buffers     the window
+key 0 to 3  one 64-bit key word of all four sets   in pairs, 0 with 1,
+                                                   2 with 3
+==========  =====================================  =====================
+
+The context sits by the transport front end, since the receive check runs
+between them, and the key store by the management front end, which loads it.
+Each key column holds one word of every set, so each word's selection between
+the sets sits in one channel. Both lane columns face the pass-through window,
+so each lane's logic fills its half of the window. Utilization at the start of
+placement is 56% of the free rows, and 68% with macros over the whole core.
 
 The pass-through pins sit in a window at the middle of the north and south
 edges, on M5 and M7, with each bit's input and output at the same x. Stage 1
@@ -187,7 +203,7 @@ pins, and a mesh on M8 and M9. The block is fed from the chip's bump array
 over M9. Each rail has its own bumps on a 50 um grid, the VDD grid offset from
 the VSS grid by 25 um in x and y, and each bump's pad footprint on the M9
 straps is a feed point. The drop counts 3 mW for each 256x64 macro and 5 mW
-for each 256x128, 118 mW in all, on top of the workload's logic power. The
+for each 256x128, 98 mW in all at two lanes, on top of the workload's logic power. The
 limit is 3% of the supply on each rail.
 
 Test
