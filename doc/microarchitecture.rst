@@ -202,7 +202,7 @@ event_descriptor            in    1
 event_refused               in    1       sets WRAP_REFUSED, for every refused request
 event_dropped               in    1       counts in DROPPED_MESSAGES
 timeout_cycles              out   16      the TIMEOUT register
-mg_irq                      out   1       from a flop, forced to 0 while ``rst`` is 1
+mg_irq                      out   1       from a flop
 ==========================  ====  ======  ===================================================
 
 An id's bit 4 is the direction and bits 3 to 0 the entry in that direction's

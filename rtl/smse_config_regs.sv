@@ -44,7 +44,6 @@ module smse_config_regs
   logic [31:0] tag_failures;
   logic [31:0] replay_rejects;
   logic [31:0] dropped_messages;
-  logic        interrupt;
 
   assign flag_set = {event_refused, event_descriptor, event_length, event_timeout,
                      event_tag, event_session, event_header, event_framing};
@@ -56,7 +55,7 @@ module smse_config_regs
       flags <= 8'd0;
       mask <= 8'd0;
       timeout_cycles <= 16'd4096;
-      interrupt <= 1'b0;
+      mg_irq <= 1'b0;
     end else begin
       flags <= (flags & ~flag_clear) | flag_set;
       if (write && (index == 8'd1)) begin
@@ -65,13 +64,9 @@ module smse_config_regs
       if (write && (index == 8'd2)) begin
         timeout_cycles <= write_data[15:0];
       end
-      interrupt <= |(flags & mask);
+      mg_irq <= |(flags & mask);
     end
   end
-
-  // rst asserts without waiting for the clock, so the pin drops as soon as the
-  // core reset does
-  assign mg_irq = interrupt && !rst;
 
   // counters wrap
   always_ff @(posedge clk) begin
