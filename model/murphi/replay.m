@@ -112,7 +112,7 @@ begin
   return n;
 end;
 
--- the oldest job of lane l that still lacks step, or RECORDS
+-- oldest jobs of lane l still short of a step, or RECORDS when none
 function oldest_without_key(l: lane_t): record_count_t;
 begin
   for r: record_t do
