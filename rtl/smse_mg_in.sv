@@ -263,8 +263,10 @@ module smse_mg_in
           end
         end
 
+        // The job's fields are the descriptor registers, so the next frame
+        // waits until the dispatcher has taken the job.
         STATE_HEADER: begin
-          if (out_free) begin
+          if (out_free && (!job_valid || job_ready)) begin
             word_valid <= 1'b1;
             state <= (length == 16'd0) ? STATE_DESCRIPTOR : STATE_PAYLOAD;
           end
@@ -372,7 +374,7 @@ module smse_mg_in
   always_ff @(posedge clk) begin
     case (state)
       STATE_HEADER: begin
-        if (out_free) begin
+        if (out_free && (!job_valid || job_ready)) begin
           word_data <= {job_seq, 16'd0, length, 8'd0, 7'd0, flags[0], check_session, RECORD_TYPE};
         end
       end
