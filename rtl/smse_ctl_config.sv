@@ -121,7 +121,7 @@ module smse_ctl_config
   assign start = cfg_valid && (phase == IDLE) && !cfg_rsp_valid;
   assign respond_now = start && immediate;
   assign op_valid = start && !immediate && !waiting;
-  assign register_write = respond_now && is_register && cfg_write;
+  assign register_write = respond_now && is_register && cfg_write && (status == STATUS_OK);
 
   assign rx_hold = cfg_valid && (phase == IDLE) && affects_rx && (cfg_session == rx_check_session);
   assign tx_hold = cfg_valid && (phase == IDLE) && affects_tx && (cfg_session == tx_check_session);
