@@ -131,6 +131,9 @@ The engine checks each packet in order, with one message open at a time:
 * An open message that gets no new packet for TIMEOUT cycles (a register,
   reset value 4,096) is dropped, and TIMEOUT is set.
 
+SOM may come with any packet sequence number. A broken packet while no
+message is open sets FRAMING and counts nothing.
+
 Only SOM, EOM, the packet sequence and the lengths are checked. The EIDs, TO
 bit and message tag of a message are taken from its first packet.
 
@@ -138,11 +141,15 @@ The record header is checked when its 16 bytes have arrived. A record type
 other than 0x06 or a payload length over 992 discards the message and sets
 HEADER. A record whose receive key slot (its session and generation) is not
 valid is discarded, and SESSION is set. Otherwise the record is assigned to a
-lane. A message whose total length, at EOM, differs from 32 plus the header's
-payload length is dropped, and LENGTH is set.
+lane. A message discarded at its header stays open for the packet rules until
+its EOM, is not checked for LENGTH and does not count in DROPPED_MESSAGES. A
+message whose total length, at EOM, differs from 32 plus the header's payload
+length is dropped, and LENGTH is set. A one-packet message shorter than a
+header ends with LENGTH.
 
 A dropped message ends as a failed record: its buffer space is freed, no
-plaintext leaves, and the replay window is unchanged. It counts in
+plaintext leaves whatever the lane computes for its tag, and the replay window
+is unchanged. It counts in
 DROPPED_MESSAGES.
 
 When the tag has been computed, a record whose tag does not match is
@@ -156,20 +163,19 @@ Management frames
 
 Every frame on ``mg_in`` and ``mg_out`` starts with a 16-byte descriptor.
 
-=====  ============================  =====================================
-bytes  message frames (0x01, 0x81)   configuration frames (0x02, 0x03,
-                                     0x82, 0x83) and refusals (0x84)
-=====  ============================  =====================================
-0      opcode                        opcode
-1      session ID                    session ID, or register index
-2      flags                         0, or the request's flags (0x84)
-3      status (output), 0 (input)    status (output), 0 (input)
-4-5    payload length in bytes       data length in bytes
-6      destination EID               object
-7      source EID                    selector
-8-15   sequence number (0x81), else  0
-       0
-=====  ============================  =====================================
+=====  ==================================  ===============================
+bytes  message frames (0x01, 0x81) and     configuration frames (0x02,
+       refusals (0x84)                     0x03, 0x82, 0x83)
+=====  ==================================  ===============================
+0      opcode                              opcode
+1      session ID                          session ID, or register index
+2      flags                               0
+3      status (output), 0 (input)          status (output), 0 (input)
+4-5    payload length in bytes             data length in bytes
+6      destination EID                     object
+7      source EID                          selector
+8-15   sequence number (0x81), else 0      0
+=====  ==================================  ===============================
 
 The flags byte of a message frame has the key generation in bit 0, the TO bit
 in bit 7 and the message tag in bits 6 to 4. Other bits are 0. On input,
@@ -192,7 +198,10 @@ opcode  direction         frame
 
 A frame on ``mg_in`` with an unknown opcode, or whose ``tlast`` comes on
 another beat than its length gives, is discarded up to its ``tlast`` and sets
-DESCRIPTOR.
+DESCRIPTOR. So is a frame that ends before its descriptor is complete. A
+discarded wrap request takes no sequence number and sends nothing. A 0x84 frame
+echoes the request's length, but no payload follows it. A 0x82 frame has
+length 0 and a 0x83 frame length 16.
 
 Wrap request
 ~~~~~~~~~~~~
@@ -223,7 +232,10 @@ A configuration write carries its data after the descriptor: 32 bytes for a
 key, 16 bytes for anything else (the value in the low bytes, the rest 0). A
 write of the wrong data length is not done and gets status 3. A 0x82 frame
 with the request's session, object and selector and a status answers every
-write. A read gets a 0x83 frame with 16 bytes of data.
+write. A read gets a 0x83 frame with 16 bytes of data. Status 4 is checked
+before status 3. Only a value's own bytes are taken (bits 7 to 0 of IRQ_MASK,
+bits 15 to 0 of TIMEOUT), and only selector bits 0 and 1, for keys and salts.
+A configuration read waits only for the frames ahead of it on ``mg_in``.
 
 =======  =========  ==========  =====  ====================================================
 object   name       selector    bytes  meaning
