@@ -51,7 +51,7 @@ EQUIV_DIR = build/equiv
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 # What CI runs, in order; included makefiles may add their own checks.
-CI_STEPS = bench synth flow early equiv floorplan-check
+CI_STEPS = model-test bench synth flow early equiv floorplan-check floorplan-check-bad
 
 # Stage scripts read these.
 export TOP THREADS FLOW_HOME PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST LEF_TECH LEF_CELLS LEF_MACROS
@@ -147,6 +147,10 @@ endif
 
 # CI
 # Each step runs on its own, so one failure does not hide the others.
+# reference model against its vectors and rules
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
 test:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
