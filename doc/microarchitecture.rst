@@ -100,8 +100,8 @@ unwrap_done_ready   in    1       verdict taken
 unwrap_done_release in    1       with ready: 1 send to mg_out, 0 discard
 wrap_out_*          out           valid, ready (in), data 128, last, meta 20, length 10: header
                                   word, ciphertext words (bytes past the length 0), tag word
-unwrap_out_*        out           valid, ready (in), data 128, last, meta 20, length 10, plus
-                                  seq 64, session 8, gen 1: header word, plaintext words
+unwrap_out_*        out           valid, ready (in), data 128, last, meta 20: header word,
+                                  plaintext words
 ==================  ====  ======  ==============================================================
 
 A released record's words leave only after its verdict. A discarded unwrap's

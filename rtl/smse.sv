@@ -451,11 +451,7 @@ module smse
       .unwrap_out_ready    (unwrap_out_ready[i]),
       .unwrap_out_data     (unwrap_out_data[i]),
       .unwrap_out_last     (unwrap_out_last[i]),
-      .unwrap_out_meta     (unwrap_out_meta[i]),
-      .unwrap_out_length   (),
-      .unwrap_out_seq      (),
-      .unwrap_out_session  (),
-      .unwrap_out_gen      ()
+      .unwrap_out_meta     (unwrap_out_meta[i])
     );
   end
 

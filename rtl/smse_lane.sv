@@ -62,11 +62,7 @@ module smse_lane (
   input  logic         unwrap_out_ready,
   output logic [127:0] unwrap_out_data,
   output logic         unwrap_out_last,
-  output logic [19:0]  unwrap_out_meta,
-  output logic [9:0]   unwrap_out_length,
-  output logic [63:0]  unwrap_out_seq,
-  output logic [7:0]   unwrap_out_session,
-  output logic         unwrap_out_gen
+  output logic [19:0]  unwrap_out_meta
 );
 
   // block parameters
@@ -290,10 +286,6 @@ module smse_lane (
     .unwrap_out_data     (unwrap_out_data),
     .unwrap_out_last     (unwrap_out_last),
     .unwrap_out_meta     (unwrap_out_meta),
-    .unwrap_out_length   (unwrap_out_length),
-    .unwrap_out_seq      (unwrap_out_seq),
-    .unwrap_out_session  (unwrap_out_session),
-    .unwrap_out_gen      (unwrap_out_gen),
     .unwrap_credit       (unwrap_credit),
     .ram_ce              (hold_ce),
     .ram_we              (hold_we),

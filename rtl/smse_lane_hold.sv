@@ -41,10 +41,6 @@ module smse_lane_hold (
   output logic [127:0] unwrap_out_data,
   output logic         unwrap_out_last,
   output logic [19:0]  unwrap_out_meta,
-  output logic [9:0]   unwrap_out_length,
-  output logic [63:0]  unwrap_out_seq,
-  output logic [7:0]   unwrap_out_session,
-  output logic         unwrap_out_gen,
   output logic         unwrap_credit,
 
   // SRAM port
@@ -121,9 +117,6 @@ module smse_lane_hold (
     .out_last      (wrap_out_last),
     .out_meta      (wrap_out_meta),
     .out_length    (wrap_out_length),
-    .out_seq       (),
-    .out_session   (),
-    .out_gen       (),
     .credit        (wrap_credit)
   );
 
@@ -153,10 +146,7 @@ module smse_lane_hold (
     .out_data      (unwrap_out_data),
     .out_last      (unwrap_out_last),
     .out_meta      (unwrap_out_meta),
-    .out_length    (unwrap_out_length),
-    .out_seq       (unwrap_out_seq),
-    .out_session   (unwrap_out_session),
-    .out_gen       (unwrap_out_gen),
+    .out_length    (),
     .credit        (unwrap_credit)
   );
 

@@ -38,9 +38,6 @@ module smse_lane_ring #(
   output logic         out_last,
   output logic [19:0]  out_meta,
   output logic [9:0]   out_length,
-  output logic [63:0]  out_seq,
-  output logic [7:0]   out_session,
-  output logic         out_gen,
   output logic         credit
 );
 
@@ -74,7 +71,6 @@ module smse_lane_ring #(
   logic [128:0] buffer [2];
   logic [1:0]   buffer_clk;
   logic         meta_clk;
-  logic         header_clk;
 
   // finished records
   always_ff @(posedge clk) begin
@@ -236,27 +232,22 @@ module smse_lane_ring #(
     out_meta <= head[19:0];
   end
 
-  smse_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (rst | header_landing),
-    .test_enable (test_enable),
-    .gclk        (header_clk)
-  );
+  // The length goes out with a wrap only; mg_out reads an unwrap's from its header word.
+  if (UNWRAP) begin : g_no_length
+    assign out_length = '0;
+  end else begin : g_length
+    logic header_clk;
 
-  always_ff @(posedge header_clk) begin
-    out_length <= read_data[41:32];
-  end
+    smse_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (rst | header_landing),
+      .test_enable (test_enable),
+      .gclk        (header_clk)
+    );
 
-  if (UNWRAP) begin : g_header_fields
     always_ff @(posedge header_clk) begin
-      out_seq <= read_data[127:64];
-      out_session <= read_data[15:8];
-      out_gen <= read_data[16];
+      out_length <= read_data[41:32];
     end
-  end else begin : g_no_header_fields
-    assign out_seq = '0;
-    assign out_session = '0;
-    assign out_gen = 1'b0;
   end
 
 endmodule
