@@ -238,7 +238,8 @@ module smse_mg_out
   logic [144:0] out_beat;
 
   smse_rx_slice #(
-    .WIDTH (145)
+    .WIDTH           (145),
+    .OUTPUT_REGISTER (1'b1)
   ) u_out (
     .clk       (clk),
     .rst       (rst),

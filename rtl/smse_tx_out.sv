@@ -102,7 +102,15 @@ module smse_tx_out
   logic [127:0] message_data;
   logic         message_first;
   logic [19:0]  message_meta;
-  logic [9:0]   message_length;
+
+  // packet plan of the message, worked out when its header word is captured
+  logic [9:0]   length_end;
+  logic [6:0]   last_bytes;
+  logic [4:0]   message_packets;
+  logic         message_single;
+  logic [2:0]   message_last_index;
+  logic         message_last_extra;
+  logic [15:0]  message_last_keep;
 
   logic [5:0]   length_words;
   logic         is_header;
@@ -120,6 +128,11 @@ module smse_tx_out
   assign tag_split = is_tag && (tail_bytes != 4'd0);
   assign tag_shifted = {word_data, 128'd0} >> {(5'd16 - {1'b0, tail_bytes}), 3'd0};
   assign message_free = !message_valid || message_ready;
+
+  // Packets carry 64 record bytes but the last, which carries the rest after
+  // the 32 bytes of header and tag are counted in, 1 to 64 bytes.
+  assign length_end = word_length + 10'd31;
+  assign last_bytes = {1'b0, length_end[5:0]} + 7'd1;
 
   // The last ciphertext word waits for the tag. A tag that straddles two
   // message words stays in the slice for a second cycle to give its spill.
@@ -152,7 +165,13 @@ module smse_tx_out
       payload_words <= length_words;
       tail_bytes <= word_length[3:0];
       message_meta <= word_meta;
-      message_length <= word_length;
+      message_packets <= {1'b0, length_end[9:6]} + 5'd1;
+      message_single <= (length_end[9:6] == 4'd0);
+      message_last_index <= 3'((last_bytes + 7'd3) >> 4);
+      message_last_extra <= (((last_bytes + 7'd3) >> 4) == ((last_bytes - 7'd1) >> 4)) ? 1'b0 : 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        message_last_keep[i] <= (4'(i) <= 4'(last_bytes + 7'd3));
+      end
     end
     if (word_valid && is_tail_payload) begin
       held_word <= word_data;
@@ -169,33 +188,35 @@ module smse_tx_out
     end
   end
 
-  // packets: 64 payload bytes each but the last, 4-byte header in front
-  logic [10:0] remaining;
+  // packets: 64 record bytes each but the last, 4-byte header in front
+  // A full packet is five beats, the fifth holding its last 4 bytes. The
+  // last packet's shape comes from the registers above, so a beat needs no
+  // length arithmetic.
+  logic [4:0]  packets_left;
+  logic [2:0]  last_index;
+  logic        last_extra;
+  logic [15:0] last_keep;
   logic [2:0]  beat_index;
   logic [31:0] prev_top;
   logic [1:0]  packet_seq;
   logic [19:0] meta;
 
-  logic [10:0] message_bytes;
-  logic [6:0]  packet_bytes;
+  logic        message_start;
   logic        packet_eom;
-  logic [6:0]  packet_total;
-  logic [2:0]  packet_words;
-  logic [2:0]  packet_beats;
+  logic [2:0]  packet_last_index;
+  logic        packet_extra;
+  logic [15:0] packet_last_keep;
   logic        beat_needs_word;
   logic        beat_last;
-  logic [6:0]  beat_bytes;
   logic [31:0] header;
 
-  assign message_bytes = ((beat_index == 3'd0) && message_first) ? ({1'b0, message_length} + 11'd32) : remaining;
-  assign packet_eom = (message_bytes <= 11'd64);
-  assign packet_bytes = packet_eom ? message_bytes[6:0] : 7'd64;
-  assign packet_total = packet_bytes + 7'd4;
-  assign packet_words = 3'((packet_bytes + 7'd15) >> 4);
-  assign packet_beats = 3'((packet_total + 7'd15) >> 4);
-  assign beat_needs_word = (beat_index == 3'd0) || (beat_index < packet_words);
-  assign beat_last = (beat_index + 3'd1 == packet_beats);
-  assign beat_bytes = packet_total - {beat_index, 4'd0};
+  assign message_start = message_first && (beat_index == 3'd0);
+  assign packet_eom = message_start ? message_single : (packets_left == 5'd1);
+  assign packet_last_index = !packet_eom ? 3'd4 : (message_start ? message_last_index : last_index);
+  assign packet_extra = !packet_eom || (message_start ? message_last_extra : last_extra);
+  assign packet_last_keep = !packet_eom ? 16'h000f : (message_start ? message_last_keep : last_keep);
+  assign beat_last = (beat_index == packet_last_index);
+  assign beat_needs_word = !(beat_last && packet_extra);
   assign header = {message_first, packet_eom, packet_seq, (message_first ? message_meta[3:0] : meta[3:0]),
                    (message_first ? message_meta[11:4] : meta[11:4]), (message_first ? message_meta[19:12] : meta[19:12]), 8'h01};
 
@@ -215,9 +236,7 @@ module smse_tx_out
     end else begin
       beat_data = {96'd0, prev_top};
     end
-    for (int i = 0; i < 16; i++) begin
-      beat_keep[i] = !beat_last || (7'(i) < beat_bytes);
-    end
+    beat_keep = beat_last ? packet_last_keep : 16'hffff;
   end
 
   always_ff @(posedge clk) begin
@@ -235,17 +254,27 @@ module smse_tx_out
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      packets_left <= 5'd0;
+    end else if (beat_push) begin
+      if (beat_last) begin
+        packets_left <= (message_start ? message_packets : packets_left) - 5'd1;
+      end else if (message_start) begin
+        packets_left <= message_packets;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (beat_push) begin
       if (beat_needs_word) begin
         prev_top <= message_data[127:96];
       end
-      if (beat_last) begin
-        remaining <= message_bytes - 11'd64;
-      end else if (beat_index == 3'd0) begin
-        remaining <= message_bytes;
-      end
-      if (message_first && (beat_index == 3'd0)) begin
+      if (message_start) begin
         meta <= message_meta;
+        last_index <= message_last_index;
+        last_extra <= message_last_extra;
+        last_keep <= message_last_keep;
       end
     end
   end
@@ -255,7 +284,8 @@ module smse_tx_out
   logic [144:0] out_beat;
 
   smse_rx_slice #(
-    .WIDTH (145)
+    .WIDTH           (145),
+    .OUTPUT_REGISTER (1'b1)
   ) u_out (
     .clk       (clk),
     .rst       (rst),
