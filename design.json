@@ -66,12 +66,26 @@
   "bench": {
     "top": "smse_tb",
     "files": [
+      "tb/smse_tb_pkg.sv",
+      "tb/smse_tb_source.sv",
+      "tb/smse_tb_monitor.sv",
       "tb/smse_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=keyupdate",
+      "+test=replay",
+      "+test=framing",
+      "+test=config",
+      "+test=samesession",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=passthrough",
+      "+test=ordering",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",
