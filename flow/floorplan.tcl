@@ -209,8 +209,12 @@ proc place_side {side_columns gaps start free} {
   foreach {strip halo} [lrange $gaps 0 end-2] {
     set x [expr {$x + $halo + ($strip eq "" ? 0.0 : [dict get $widths $strip])}]
     set column [lindex $side_columns $index]
-    set x [snap $x $::site_width]
-    set y [snap [expr {$::core_ly + ($::core_height - $::column_height($column)) / 2.0}] $::row_height]
+    # Back-to-back columns abut exactly. Snapped to the site, they stood
+    # 0.02 um apart, closer than M4 spacing allows between their obstructions.
+    if {$strip ne "" || $halo > 0} {
+      set x [snap $x $::site_width]
+    }
+    set y [snap [expr {$::core_ly + ($::core_height - $::column_height($column)) / 2.0}] $::macro_grid]
     foreach name $::column_stack($column) {
       set inst [$::block findInst $name]
       set master [[$inst getMaster] getName]

@@ -78,9 +78,13 @@ set core_margin 1.08
 # grid's vias have room. Back-to-back columns abut and share no rows.
 set macro_halo 2.0
 
-# macros stack at a whole number of rows (42 um is 155.6 rows)
-set macro_pitch(fakeram_256x64) [expr {156 * $row_height}]
-set macro_pitch(fakeram_256x128) [expr {312 * $row_height}]
+# The macros' M4 pins lie on the M4 tracks (0.048 um pitch) only where a
+# macro's origin is a multiple of 0.048 um, and the rows ask a multiple of
+# 0.27 um from the core edge at 1.08 um. Both hold on a 2.16 um grid, so
+# macros start on it and stack at a multiple of it (42 um takes 43.2 um).
+set macro_grid 2.16
+set macro_pitch(fakeram_256x64) [expr {20 * $macro_grid}]
+set macro_pitch(fakeram_256x128) [expr {40 * $macro_grid}]
 
 # The column plan below is written for this lane count, and the floorplan
 # stops if the package sets another.
