@@ -152,7 +152,7 @@ module smse_mg_out
   logic       word_is_header;
 
   // beat of the frame in progress
-  logic         out_ready;
+  logic         stage_free;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [15:0]  beat_keep;
@@ -198,10 +198,10 @@ module smse_mg_out
     endcase
   end
 
-  assign beat_push = beat_valid && out_ready;
+  assign beat_push = beat_valid && stage_free;
   assign refuse_ready = (source == SOURCE_REFUSE) && beat_push;
   assign cfg_rsp_ready = (source == SOURCE_CONFIG) && beat_push && beat_last;
-  assign word_ready = (source == SOURCE_UNWRAP) && out_ready;
+  assign word_ready = (source == SOURCE_UNWRAP) && stage_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,6 +233,28 @@ module smse_mg_out
     end
   end
 
+  // The chosen beat is registered by the source select, so only flops drive
+  // the wires to the slice at the east edge.
+  logic         out_ready;
+  logic         stage_valid;
+  logic [144:0] stage_beat;
+
+  assign stage_free = !stage_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= beat_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
+      stage_beat <= {beat_last, beat_keep, beat_data};
+    end
+  end
+
   // output slice
   logic         out_valid;
   logic [144:0] out_beat;
@@ -244,9 +266,9 @@ module smse_mg_out
     .clk       (clk),
     .rst       (rst),
     .hold      (1'b0),
-    .in_valid  (beat_push),
+    .in_valid  (stage_valid),
     .in_ready  (out_ready),
-    .in_data   ({beat_last, beat_keep, beat_data}),
+    .in_data   (stage_beat),
     .out_valid (out_valid),
     .out_ready (mg_out_tready),
     .out_data  (out_beat)
