@@ -43,6 +43,17 @@ foreach vt {R L SL} {
 lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
 set slow_libs [env_or LIB_SLOW $slow_libs]
 
+# fast corner (FF, 0.77 V, 0 C) for hold, from the clock tree on
+set fast_libs {}
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_FF_nldm_2*.lib*]]
+  }
+  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+set fast_libs [env_or LIB_FAST $fast_libs]
+
 # cells that layout may not add: the platform's weak sizes and flops without a scan twin
 set dont_use [env_or DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4*}]
 
@@ -284,3 +295,38 @@ set typical_libs [env_or LIB_TYPICAL $typical_libs]
 # Logic power before the workload gives activity: every net toggles 0.15 times
 # a cycle, a busy figure for a datapath of adders and XORs.
 set logic_activity 0.15
+
+# ---------------------------------------------------------------- clock tree
+
+# Trees are built with wire values of M5, where the trunks run, in place of
+# the platform's 51 ohm/um average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 25.0
+
+# Each SRAM clock pin hangs on the register tree at a point that arrives this
+# much ahead of the mean register arrival at SS, so its 50 ps of input hold
+# needs fewer delay cells. Points farther than the reach are not taken.
+set macro_clock_lead 40.0
+set macro_clock_reach 80.0
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_buffer_delay 40.0
+
+# The platform bars every *xp* cell, and with it the hold buffers. Hold
+# repair at the macro inputs needs their delay per area.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 8.0
+set setup_margin 5.0
+
+# slow and fast corners in one session, for the stages from the clock tree on
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
