@@ -1,4 +1,4 @@
-"""Picture of a placed layout from its DEF: cells, macros, regions and pins."""
+"""Picture of a placed or routed layout from its DEF: cells, macros, regions, pins and, if routed, wires."""
 
 import argparse
 import os
@@ -16,12 +16,22 @@ SHOWN = {
     "M7.PIN": (0xd04040, 0xd04040),
 }
 
+# upper signal layers and the top straps of a routed layout, faint, drawn below the outlines
+WIRES = {
+    "M3": (0xb8d8b0, 0xb8d8b0),
+    "M4": (0xa8c8e8, 0xa8c8e8),
+    "M5": (0xe8c8a0, 0xe8c8a0),
+    "M6": (0xd0b0e0, 0xd0b0e0),
+    "M7": (0xe0a0a0, 0xe0a0a0),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--routed", action="store_true", help="draw the wires of M3 to M7 too")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("PLATFORM_DIR", os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")), "lef")
@@ -42,13 +52,17 @@ def main():
     view.max_hier()
     view.add_missing_layers()
     view.set_config("background-color", "#ffffff")
+    shown = dict(WIRES, **SHOWN) if args.routed else SHOWN
     for layer in view.each_layer():
         name = layer.source.split()[0]
-        layer.visible = name in SHOWN
-        if name in SHOWN:
-            layer.fill_color, layer.frame_color = SHOWN[name]
+        layer.visible = name in shown
+        if name in shown:
+            layer.fill_color, layer.frame_color = shown[name]
             layer.dither_pattern = 0 if name != "REGIONS" else 5
             layer.width = 1
+            # with fillers every row is full, so outlines are drawn hollow over the wires
+            if args.routed and name == "OUTLINE":
+                layer.dither_pattern = 1
     view.zoom_fit()
     box = view.box()
     height = round(args.width * box.height() / box.width())

@@ -330,3 +330,12 @@ proc read_corner_libraries {} {
   }
 }
 
+# ---------------------------------------------------------------- routing
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, as placement took it.
+set route_adjustment {M2-M7 0.25}
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

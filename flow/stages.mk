@@ -1,4 +1,4 @@
-# Layout stages: floorplan, power grid and placement, included by the top Makefile
+# Layout stages from the floorplan to the final views, included by the top Makefile
 #
 # Each stage script reads the previous stage's checkpoint in PNR_DIR and writes
 # its own, as .odb and as .def. The scripts take these variables from the
@@ -10,7 +10,9 @@
 #   THREADS         threads of each run
 #   PLATFORM_DIR    the kit's flow platform (tracks, wire values)
 #   LIB_SLOW        Liberty of the slow corner, for placement
-#   LIB_TYPICAL     Liberty of the typical corner, for the drop estimate
+#   LIB_TYPICAL     Liberty of the typical corner, for the drop estimate and views
+#   LIB_FAST        Liberty of the fast corner, from the clock tree on
+#   SDC_SHIFT       shift constraints, for the final timing
 #   LEF_TECH, LEF_CELLS, LEF_MACROS, DONT_USE
 #
 # Checkpoints:
@@ -19,6 +21,10 @@
 #   2_1_pdn         power grid (with bumps.txt, the bump centres)
 #   2_2_scan        scan flops swapped in
 #   3_place         placed, stitched and repaired (with 3_place.v)
+#   4_cts           clock trees, SRAM clocks on the register tree, repair at SS and FF
+#   5_1_grt         global routes (with 5_1_grt.guide) and repair on them
+#   5_2_route       detailed routes and fillers
+#   final           final.odb, final.def, final.v, final.spef and final.gds
 
 FLOW_SCRIPTS = flow/settings.tcl rtl/smse_pkg.sv
 
@@ -72,6 +78,68 @@ floorplan-check-bad:
 	@grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(PNR_DIR)/floorplan_bad.log || \
 	  { echo "the floorplan check did not finish on the bad case"; tail -5 $(PNR_DIR)/floorplan_bad.log; exit 1; }
 
-FLOW_LAST = place
+# clock trees, routing and the final layout
+INPUTS_cts = $(FLOW_SCRIPTS) $(SDC_FUNC) flow/cts.tcl flow/clock_report.tcl
+SETTINGS_cts = $(DONT_USE) $(LIB_FAST)
+INPUTS_route = $(FLOW_SCRIPTS) $(SDC_FUNC) flow/grt.tcl flow/drt.tcl flow/clock_report.tcl
+SETTINGS_route = $(DONT_USE)
+INPUTS_final = $(FLOW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/timing.tcl flow/clock_report.tcl
+
+.PHONY: cts route final views
+
+cts: $(PNR_DIR)/4_cts.odb
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.def $(STAMP_DIR)/cts.sha256
+	$(call pnr_stage,cts)
+
+route: $(PNR_DIR)/5_2_route.odb
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/4_cts.odb $(STAMP_DIR)/route.sha256
+	$(call pnr_stage,grt)
+	$(call pnr_stage,drt)
+
+# final database and netlist, parasitics, then timing in each mode at SS and FF
+VIEWS_DIR = build/views
+export VIEWS_DIR
+
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_2_route.odb $(STAMP_DIR)/final.sha256
+	$(call pnr_stage,final)
+	TIMING_MODE=func $(call pnr_stage,timing)
+	mv $(PNR_DIR)/timing.log $(PNR_DIR)/timing_func.log
+	TIMING_MODE=shift $(call pnr_stage,timing)
+	mv $(PNR_DIR)/timing.log $(PNR_DIR)/timing_shift.log
+	cat $(PNR_DIR)/reports/final_timing_func.rpt $(PNR_DIR)/reports/final_timing_shift.rpt
+
+# GDS from the kit's cell layouts; the SRAMs have none and stay empty cells
+GDS_CELLS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --cells $(GDS_CELLS) --empty 'fakeram_.*'
+
+# picture of the routed layout
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --width 640 --routed
+
+# Views for chip integration: abstract, a Liberty model for each corner, each
+# in a session of its own, the netlist, parasitics and the SDC of each mode.
+VIEW_CORNERS = slow typical fast
+
+views: $(addprefix $(VIEWS_DIR)/smse_,$(addsuffix .lib,$(VIEW_CORNERS)))
+
+$(addprefix $(VIEWS_DIR)/smse_,$(addsuffix .lib,$(VIEW_CORNERS))) &: $(PNR_DIR)/final.def flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS_DIR)/smse_func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(PNR) -log $(PNR_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/smse.v
+	cp $(PNR_DIR)/final.spef $(VIEWS_DIR)/smse.spef
+
+FLOW_LAST = final
 PLACED_DEF = $(PNR_DIR)/3_place.def
+FLOW_FINAL = $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+EQUIV_NETLIST = $(PNR_DIR)/final.v
 FLOORPLAN_CHECK_ARGS = --start $(PNR_DIR)/2_2_scan.def --placed $(PLACED_DEF)

@@ -1,0 +1,27 @@
+# Final database, DEF and netlist, then extraction and the parasitics for timing and views
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_db $pnr_dir/5_2_route.odb
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $pnr_dir/final.odb
+write_def $pnr_dir/final.def
+write_verilog $pnr_dir/final.v
+
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $top_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
+# ASAP7 has one set of extraction rules, so one file serves every corner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/final.spef
+
+report_design_area
+report_cell_usage > $report_dir/final_cells.rpt
