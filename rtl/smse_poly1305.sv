@@ -41,6 +41,8 @@ module smse_poly1305 (
   localparam int WINDOW_WIDTH = 157;
   localparam int SLICE_WIDTH = 32;
   localparam int PRODUCT_ROWS = SLICE_WIDTH + 2;
+  localparam int COPIES = 4;
+  localparam int R_PART = R_WIDTH / COPIES;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -54,15 +56,22 @@ module smse_poly1305 (
   } phase_t;
 
   phase_t phase;
+  phase_t phase_next;
   logic [2:0] slice;
+
+  // one-hot steps, registered from the next phase
+  logic step_sum;
+  logic step_multiply;
+  logic step_reduce;
+  logic step_select;
+  logic step_output;
+  logic step_fold;
 
   logic clear;
   logic key_take;
   logic blk_take;
   logic fin_take;
   logic fold_step;
-  logic sum_step;
-  logic multiply;
   logic tag_done;
   logic promote;
 
@@ -88,6 +97,9 @@ module smse_poly1305 (
   logic [VALUE_WIDTH-1:0] fold_carry;
 
   logic [VALUE_WIDTH-1:0] value;
+  logic [VALUE_WIDTH-1:0] value_next;
+  logic [SLICE_WIDTH-1:0] multiplier [COPIES];
+  logic                   over;
   logic [VALUE_WIDTH-1:0] addend_a;
   logic [VALUE_WIDTH-1:0] addend_b;
   logic [VALUE_WIDTH-1:0] total;
@@ -108,58 +120,78 @@ module smse_poly1305 (
   assign fin_ready = !clear & (phase == OPEN) & !blk_valid;
   assign fin_take = fin_valid & fin_ready;
   assign fold_step = blk_take | fin_take;
-  assign sum_step = (phase == SUM) | (phase == FINAL_SUM);
-  assign multiply = phase == MULTIPLY;
   assign tag_done = (phase == OUTPUT) & (!tag_valid | tag_ready);
   assign promote = !clear & shadow_valid & ((phase == IDLE) | tag_done);
 
   // sequencing
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      IDLE: begin
+        if (promote) begin
+          phase_next = OPEN;
+        end
+      end
+      OPEN: begin
+        if (blk_take) begin
+          phase_next = SUM;
+        end else if (fin_take) begin
+          phase_next = FINAL_SUM;
+        end
+      end
+      SUM: begin
+        phase_next = MULTIPLY;
+      end
+      MULTIPLY: begin
+        if (slice == 3'd4) begin
+          phase_next = OPEN;
+        end
+      end
+      FINAL_SUM: begin
+        phase_next = REDUCE;
+      end
+      REDUCE: begin
+        phase_next = SELECT;
+      end
+      SELECT: begin
+        phase_next = OUTPUT;
+      end
+      OUTPUT: begin
+        if (tag_done) begin
+          phase_next = promote ? OPEN : IDLE;
+        end
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
+  // The steps select the operands of the 132-bit add and the value register,
+  // so they come from flops and no phase decode sits in front of the add.
   always_ff @(posedge clk) begin
     if (clear) begin
       phase <= IDLE;
       slice <= '0;
+      step_sum <= 1'b0;
+      step_multiply <= 1'b0;
+      step_reduce <= 1'b0;
+      step_select <= 1'b0;
+      step_output <= 1'b0;
+      step_fold <= 1'b1;
     end else begin
-      case (phase)
-        IDLE: begin
-          if (promote) begin
-            phase <= OPEN;
-          end
-        end
-        OPEN: begin
-          if (blk_take) begin
-            phase <= SUM;
-          end else if (fin_take) begin
-            phase <= FINAL_SUM;
-          end
-        end
-        SUM: begin
-          phase <= MULTIPLY;
-          slice <= '0;
-        end
-        MULTIPLY: begin
-          if (slice == 3'd4) begin
-            phase <= OPEN;
-          end
-          slice <= slice + 3'd1;
-        end
-        FINAL_SUM: begin
-          phase <= REDUCE;
-        end
-        REDUCE: begin
-          phase <= SELECT;
-        end
-        SELECT: begin
-          phase <= OUTPUT;
-        end
-        OUTPUT: begin
-          if (tag_done) begin
-            phase <= promote ? OPEN : IDLE;
-          end
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      phase <= phase_next;
+      if (phase == SUM) begin
+        slice <= '0;
+      end else if (phase == MULTIPLY) begin
+        slice <= slice + 3'd1;
+      end
+      step_sum <= (phase_next == SUM) | (phase_next == FINAL_SUM);
+      step_multiply <= phase_next == MULTIPLY;
+      step_reduce <= phase_next == REDUCE;
+      step_select <= phase_next == SELECT;
+      step_output <= phase_next == OUTPUT;
+      step_fold <= (phase_next != REDUCE) & (phase_next != SELECT) & (phase_next != OUTPUT);
     end
   end
 
@@ -200,7 +232,7 @@ module smse_poly1305 (
 
   smse_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (clear | promote | sum_step | multiply),
+    .enable      (clear | promote | step_sum | step_multiply),
     .test_enable (test_en),
     .gclk        (window_clk)
   );
@@ -214,7 +246,7 @@ module smse_poly1305 (
 
   smse_clock_gate u_value_gate (
     .clk         (clk),
-    .enable      (clear | sum_step | multiply | (phase == REDUCE) | (phase == SELECT)),
+    .enable      (clear | step_sum | step_multiply | step_reduce | step_select),
     .test_enable (test_en),
     .gclk        (value_clk)
   );
@@ -249,11 +281,16 @@ module smse_poly1305 (
 
   // Partial products: the window holds the running product from bit 32 * slice up, and each
   // slice shifts its low 32 bits out into the low rows, where no later slice adds anything.
+  // Each copy of the multiplier slice gates a quarter of r, to keep its fan-out short.
   always_comb begin
     product_rows[0] = {{SLICE_WIDTH{1'b0}}, window_sum[WINDOW_WIDTH-1:SLICE_WIDTH]};
     product_rows[1] = {{SLICE_WIDTH{1'b0}}, window_carry[WINDOW_WIDTH-1:SLICE_WIDTH]};
     for (int bit_index = 0; bit_index < SLICE_WIDTH; bit_index++) begin
-      product_rows[2 + bit_index] = WINDOW_WIDTH'(r & {R_WIDTH{value[bit_index]}}) << bit_index;
+      logic [R_WIDTH-1:0] gated;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        gated[copy * R_PART +: R_PART] = r[copy * R_PART +: R_PART] & {R_PART{multiplier[copy][bit_index]}};
+      end
+      product_rows[2 + bit_index] = WINDOW_WIDTH'(gated) << bit_index;
     end
   end
 
@@ -267,7 +304,7 @@ module smse_poly1305 (
   );
 
   always_ff @(posedge window_clk) begin
-    if (key_clear | promote | sum_step) begin
+    if (key_clear | promote | step_sum) begin
       window_sum <= '0;
       window_carry <= '0;
       low_sum <= '0;
@@ -315,40 +352,50 @@ module smse_poly1305 (
   end
 
   // carry-propagate adder, shared by the block sum and the final steps
+  // Reduce: 5 times the two bits above 2^130 is those bits written twice.
   always_comb begin
-    case (phase)
-      // 5 times the two bits above 2^130 is those bits written twice
-      REDUCE: begin
-        addend_a = VALUE_WIDTH'(value[129:0]);
-        addend_b = VALUE_WIDTH'({value[131:130], value[131:130]});
-      end
-      SELECT: begin
-        addend_a = value;
-        addend_b = VALUE_WIDTH'(5);
-      end
-      OUTPUT: begin
-        addend_a = VALUE_WIDTH'(value[127:0]);
-        addend_b = VALUE_WIDTH'(s);
-      end
-      default: begin
-        addend_a = fold_sum;
-        addend_b = fold_carry;
-      end
-    endcase
+    addend_a = ({VALUE_WIDTH{step_fold}} & fold_sum) |
+               ({VALUE_WIDTH{step_reduce}} & VALUE_WIDTH'(value[129:0])) |
+               ({VALUE_WIDTH{step_select}} & value) |
+               ({VALUE_WIDTH{step_output}} & VALUE_WIDTH'(value[127:0]));
+    addend_b = ({VALUE_WIDTH{step_fold}} & fold_carry) |
+               ({VALUE_WIDTH{step_reduce}} & VALUE_WIDTH'({value[131:130], value[131:130]})) |
+               ({VALUE_WIDTH{step_select}} & VALUE_WIDTH'(5)) |
+               ({VALUE_WIDTH{step_output}} & VALUE_WIDTH'(s));
   end
 
   assign total = addend_a + addend_b;
 
+  // After the reduction h is below 2^130 + 15, and h + 5 reaches 2^130 exactly when h is at least
+  // 2^130 - 5. Comparing h itself keeps the add's carry out of the select.
+  assign over = (value[131:130] != 2'd0) | ((&value[129:3]) & (value[2] | (value[1] & value[0])));
+
   // h + m, shifted down a slice at a time while multiplying
+  always_comb begin
+    if (step_multiply) begin
+      value_next = value >> SLICE_WIDTH;
+    end else if (step_select) begin
+      value_next = over ? VALUE_WIDTH'(total[129:0]) : value;
+    end else begin
+      value_next = total;
+    end
+  end
+
   always_ff @(posedge value_clk) begin
     if (key_clear) begin
       value <= '0;
-    end else if (multiply) begin
-      value <= value >> SLICE_WIDTH;
-    end else if (phase == SELECT) begin
-      value <= total[130] ? VALUE_WIDTH'(total[129:0]) : value;
     end else begin
-      value <= total;
+      value <= value_next;
+    end
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_multiplier
+    always_ff @(posedge value_clk) begin
+      if (key_clear) begin
+        multiplier[copy] <= '0;
+      end else begin
+        multiplier[copy] <= value_next[SLICE_WIDTH-1:0];
+      end
     end
   end
 
