@@ -80,6 +80,7 @@ job_meta            in    20      destination EID [19:12], source EID [11:4], TO
 in_valid/ready      in    1       input word, in job order
 in_data             in    128     for each job: the header word, ceil(length/16) payload words
                                   (bytes past the length are 0), then for an unwrap the tag word
+in_kind             in    2       0 data, 1 held header, 2 patch, 3 drop (see below)
 in_credit           out   1       one reassembly word freed
 wrap_credit         out   1       one wrap ring word freed
 unwrap_credit       out   1       one unwrap ring word freed
@@ -120,6 +121,16 @@ it. ``in_ready`` can drop for a cycle when the lane reads its reassembly
 buffer while two input words wait. Each credit is a one-cycle pulse in the
 cycle after its word was read by the lane (``in_credit``), left on its output
 or was dropped.
+
+Input words may come before their job. A wrap's words do: its header word
+comes as a held word (``in_kind`` 1), which is written and its place kept,
+then its payload words. A patch word (2) then overwrites the held word in
+place and takes no new place, and the job follows it. A drop word (3)
+instead takes the write pointer back to the held word, so the held word and
+every word after it are gone without a credit. Only one word is held at a
+time. The lane reads a record's header only once that record's block 0 is
+out, at least 41 cycles after its job, so a patch that comes before the job
+is always written first.
 
 The nonce is formed in the lane: salt bits [31:0] stay, salt bits [95:32] are
 XORed with the sequence number. Block 0 gives the Poly1305 key (r from key
@@ -284,16 +295,18 @@ interface, ``rx_*`` and ``mg_*`` at the dispatcher:
 ==================  ====  ======  ==============================================================
 signal              dir   bits    meaning
 ==================  ====  ======  ==============================================================
-job_valid/ready     in    1       a record; the dispatcher takes the fields into its own register
+job_valid/ready     in    1       a record, answered at its grant to a lane; the dispatcher then
+                                  takes a receive record's fields into its lane job register
 job_id              in    5       in-flight entry from the header or wrap check
 job_session         in    8
 job_gen             in    1
 job_seq             in    64
 job_length          in    10      payload bytes
 job_meta            in    20      as ``job_meta`` of the lane
-word_valid/ready    in    1       the record's words in lane order; ``ready`` only once a lane
-                                  has taken the job
+word_valid/ready    in    1       the record's words in lane order; ``ready`` only once the
+                                  record is granted
 word_data           in    128
+word_kind           in    2       ``mg_*`` only: ``in_kind`` of the lane
 ==================  ====  ======  ==============================================================
 
 A source asks for its next record only after the last word of the one
@@ -303,6 +316,38 @@ ceil(length / 16) + 1 unwrap ring words, and takes the least-loaded lane (most
 free reassembly words, lowest index on a tie) among those that are ready for
 a job, have the room and have no record still arriving. The two sources take
 turns when both wait.
+
+A receive record's job goes to its lane at the grant, and its words follow.
+A wrap is granted on its length alone, since ``u_mg`` checks it only at the
+end of its frame (see below). Its words are a held header word, the
+plaintext, and then a patch word or a drop word. The dispatcher takes the
+wrap's fields (``job_id`` and ``job_seq`` from the check among them) with the
+patch word and sends the job to the lane after it. A drop word gives the
+wrap's reservation back. ``u_mg`` holds its fields until the patch word is
+taken.
+
+Wrap frames with a misplaced tlast
+----------------------------------
+
+A wrap request must take no sequence number and send no record when its
+``tlast`` comes early or late, and this is only known at the end of the
+frame. We don't buffer the frame in ``u_mg``, since a 992-byte wrap is 62
+beats. Its words go to the lane's reassembly ring as the beats come, which
+has room for the whole record, and ``u_mg`` asks the control unit for the
+check only once ``tlast`` has come on the beat that the length gives. The
+header word, which carries the number, is written first as a held word and
+patched in place after the check. A frame whose ``tlast`` is misplaced, or a
+request that the check refuses, ends with a drop word instead, which takes
+the lane's write pointer back, and the dispatcher returns the reservation.
+A request over the length limit needs no lane; it is refused (status 3) once
+its frame has ended on the right beat, and discarded with DESCRIPTOR
+otherwise.
+
+The beats stream at one a cycle as before, and the lane takes the job a few
+cycles after the frame ends, when the check is done. The lane's job only
+waits for the frame where it has nothing else queued, since a lane holds one
+job in its key shadow while it runs the one before: a 992-byte record runs
+for 697 cycles against the 63 of its frame.
 
 A message that ``u_rx`` drops after dispatch is completed with zero words up
 to the length that its lane expects, and its entry is aborted through

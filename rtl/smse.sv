@@ -216,6 +216,7 @@ module smse
   logic         mg_word_valid;
   logic         mg_word_ready;
   logic [127:0] mg_word_data;
+  logic [1:0]   mg_word_kind;
 
   logic         refuse_valid;
   logic         refuse_ready;
@@ -309,6 +310,7 @@ module smse
     .word_valid        (mg_word_valid),
     .word_ready        (mg_word_ready),
     .word_data         (mg_word_data),
+    .word_kind         (mg_word_kind),
     .event_descriptor  (event_descriptor),
     .event_refused     (event_refused)
   );
@@ -326,6 +328,7 @@ module smse
   logic [LANES-1:0]        in_valid;
   logic [LANES-1:0]        in_ready;
   logic [LANES-1:0][127:0] in_data;
+  logic [LANES-1:0][1:0]   in_kind;
   logic [LANES-1:0]        in_credit;
   logic [LANES-1:0]        wrap_credit;
   logic [LANES-1:0]        unwrap_credit;
@@ -386,6 +389,7 @@ module smse
     .mg_word_valid  (mg_word_valid),
     .mg_word_ready  (mg_word_ready),
     .mg_word_data   (mg_word_data),
+    .mg_word_kind   (mg_word_kind),
     .job_valid      (lane_job_valid),
     .job_ready      (lane_job_ready),
     .job_encrypt    (job_encrypt),
@@ -398,6 +402,7 @@ module smse
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
+    .in_kind        (in_kind),
     .in_credit      (in_credit),
     .wrap_credit    (wrap_credit),
     .unwrap_credit  (unwrap_credit)
@@ -422,6 +427,7 @@ module smse
       .in_valid            (in_valid[i]),
       .in_ready            (in_ready[i]),
       .in_data             (in_data[i]),
+      .in_kind             (in_kind[i]),
       .in_credit           (in_credit[i]),
       .wrap_credit         (wrap_credit[i]),
       .unwrap_credit       (unwrap_credit[i]),

@@ -23,6 +23,7 @@ module smse_lane (
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
+  input  logic [1:0]   in_kind,
 
   // credits
   output logic         in_credit,
@@ -235,6 +236,7 @@ module smse_lane (
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_data      (in_data),
+    .in_kind      (in_kind),
     .in_credit    (in_credit),
     .read_request (read_request),
     .read_grant   (read_grant),

@@ -1,7 +1,12 @@
 // Reassembly ring: input words through a two-word skid buffer into the SRAM, read back in order.
 // The lane's reads win the single port unless the skid buffer is full, so a record's words never
 // wait behind a long input burst, and the input side loses at most a cycle of ready per read.
-module smse_lane_input (
+// A wrap's words arrive before its job: its header word is held until a patch word overwrites it
+// in place, or a drop word takes the write pointer back to it. The job follows its patch word, so
+// the header is always patched before the lane reads it.
+module smse_lane_input
+  import smse_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
@@ -10,6 +15,7 @@ module smse_lane_input (
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
+  input  logic [1:0]   in_kind,
   output logic         in_credit,
 
   // lane reads, data one cycle after the grant
@@ -28,22 +34,34 @@ module smse_lane_input (
   logic [1:0]   skid_count;
   logic         skid_head;
   logic         skid_tail;
-  logic [127:0] skid [2];
+  logic [129:0] skid [2];
   logic [1:0]   skid_clk;
+  logic [1:0]   head_kind;
 
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
+  logic [8:0]   held_pointer;
   logic         stored;
 
   // arbitration
   assign stored = write_pointer != read_pointer;
   assign read_grant = read_request & stored & (skid_count != 2'd2);
   assign write = (skid_count != 2'd0) & !read_grant;
+  assign head_kind = skid[skid_head][129:128];
 
-  assign ram_ce = read_grant | write;
+  assign ram_ce = read_grant | (write & (head_kind != WORD_DROP));
   assign ram_we = write;
-  assign ram_addr = write ? write_pointer[7:0] : read_pointer[7:0];
-  assign ram_wdata = skid[skid_head];
+  assign ram_wdata = skid[skid_head][127:0];
+
+  always_comb begin
+    if (!write) begin
+      ram_addr = read_pointer[7:0];
+    end else if (head_kind == WORD_PATCH) begin
+      ram_addr = held_pointer[7:0];
+    end else begin
+      ram_addr = write_pointer[7:0];
+    end
+  end
 
   // skid buffer
   assign in_ready = skid_count != 2'd2;
@@ -73,10 +91,10 @@ module smse_lane_input (
       .gclk        (skid_clk[entry])
     );
 
-    logic [127:0] word;
+    logic [129:0] word;
 
     always_ff @(posedge skid_clk[entry]) begin
-      word <= in_data;
+      word <= {in_kind, in_data};
     end
 
     assign skid[entry] = word;
@@ -90,12 +108,22 @@ module smse_lane_input (
       in_credit <= 1'b0;
     end else begin
       if (write) begin
-        write_pointer <= write_pointer + 9'd1;
+        if (head_kind == WORD_DROP) begin
+          write_pointer <= held_pointer;
+        end else if (head_kind != WORD_PATCH) begin
+          write_pointer <= write_pointer + 9'd1;
+        end
       end
       if (read_grant) begin
         read_pointer <= read_pointer + 9'd1;
       end
       in_credit <= read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write && (head_kind == WORD_HELD)) begin
+      held_pointer <= write_pointer;
     end
   end
 

@@ -1,9 +1,12 @@
 // Management input: mg_in slice and descriptor decode.
-// Frames are handled one at a time in arrival order. A wrap request is
-// checked (length here, slot and sequence number in the control unit); an
-// accepted one becomes a job with its record header word and plaintext words
-// for the dispatcher, a refused one is answered by a 0x84 frame. Configuration
-// frames are collected whole and passed to the control unit.
+// Frames are handled one at a time in arrival order. A wrap request of a
+// valid length asks the dispatcher for a lane and streams a held header word
+// and its plaintext there as the beats come. Only once tlast has come on the
+// beat that the length gives is the request checked (slot and sequence number
+// in the control unit): a patch word then completes the header and releases
+// the job, and a refusal or a misplaced tlast sends a drop word instead, so no
+// number is taken and no record leaves. Configuration frames are collected
+// whole and passed to the control unit.
 module smse_mg_in
   import smse_pkg::*;
 (
@@ -59,6 +62,7 @@ module smse_mg_in
   output logic         word_valid,
   input  logic         word_ready,
   output logic [127:0] word_data,
+  output logic [1:0]   word_kind,
 
   // flag pulses
   output logic         event_descriptor,
@@ -72,11 +76,9 @@ module smse_mg_in
 
   // input slice; tkeep is not needed, since the length field gives every byte
   logic         slice_ready;
-  logic         beat_valid;
-  logic         beat_ready;
-  logic [128:0] beat;
-  logic [127:0] beat_data;
-  logic         beat_last;
+  logic         slice_valid;
+  logic [128:0] slice_beat;
+  logic         stage_free;
 
   smse_rx_slice #(
     .WIDTH (129)
@@ -87,27 +89,52 @@ module smse_mg_in
     .in_valid  (mg_in_tvalid),
     .in_ready  (slice_ready),
     .in_data   ({mg_in_tlast, mg_in_tdata}),
-    .out_valid (beat_valid),
-    .out_ready (beat_ready),
-    .out_data  (beat)
+    .out_valid (slice_valid),
+    .out_ready (stage_free),
+    .out_data  (slice_beat)
   );
 
   // no beat is taken on any edge while the reset is asserted
   assign mg_in_tready = slice_ready && !port_rst;
-  assign beat_data = beat[127:0];
-  assign beat_last = beat[128];
+
+  // The beat is registered once more beside the decode, since the slice
+  // stands at the east edge.
+  logic         beat_valid;
+  logic         beat_ready;
+  logic         beat_take;
+  logic [127:0] beat_data;
+  logic         beat_last;
+
+  assign beat_take = beat_valid && beat_ready;
+  assign stage_free = !beat_valid || beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else if (stage_free) begin
+      beat_valid <= slice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_free && slice_valid) begin
+      {beat_last, beat_data} <= slice_beat;
+    end
+  end
 
   typedef enum logic [3:0] {
     STATE_DESCRIPTOR,
     STATE_SKIP,
     STATE_CFG_DATA,
     STATE_CFG_REQUEST,
-    STATE_CHECK,
-    STATE_CHECK_WAIT,
-    STATE_REFUSE,
+    STATE_COUNT,
     STATE_HEADER,
     STATE_PAYLOAD,
-    STATE_PAD
+    STATE_CHECK,
+    STATE_CHECK_WAIT,
+    STATE_PATCH,
+    STATE_REFUSE,
+    STATE_DROP
   } state_t;
 
   state_t state;
@@ -121,6 +148,7 @@ module smse_mg_in
   logic [11:0] beats_expected;
   logic [11:0] beat_count;
   logic [1:0]  status;
+  logic        skip_after_drop;
 
   logic [15:0] in_length;
   logic [11:0] in_beats;
@@ -135,9 +163,11 @@ module smse_mg_in
   // payload beats of a wrap, bytes past the length cleared
   logic         last_payload;
   logic         final_beat;
+  logic         frame_error;
   logic [127:0] payload_mask;
 
   assign final_beat = (beat_count + 12'd1 == beats_expected);
+  assign frame_error = beat_last != final_beat;
   assign last_payload = final_beat && (length[3:0] != 4'd0);
 
   always_comb begin
@@ -150,21 +180,19 @@ module smse_mg_in
 
   assign out_free = !word_valid || word_ready;
 
-  // beat consumption
+  // Beat consumption. A descriptor also waits for the last word of the frame
+  // before, since the dispatcher reads the job fields with the patch word.
   always_comb begin
     beat_ready = 1'b0;
     case (state)
-      STATE_DESCRIPTOR: beat_ready = 1'b1;
+      STATE_DESCRIPTOR: beat_ready = out_free;
       STATE_SKIP: beat_ready = 1'b1;
       STATE_CFG_DATA: beat_ready = 1'b1;
+      STATE_COUNT: beat_ready = 1'b1;
       STATE_PAYLOAD: beat_ready = out_free;
       default: beat_ready = 1'b0;
     endcase
   end
-
-  logic beat_take;
-
-  assign beat_take = beat_valid && beat_ready;
 
   // frame sequencer
   always_ff @(posedge clk) begin
@@ -203,10 +231,10 @@ module smse_mg_in
               state <= beat_last ? STATE_CFG_REQUEST : STATE_CFG_DATA;
               cfg_valid <= beat_last;
             end else if (in_length > 16'(MAX_PAYLOAD)) begin
-              state <= STATE_REFUSE;
+              state <= STATE_COUNT;
             end else begin
-              check_valid <= 1'b1;
-              state <= STATE_CHECK;
+              job_valid <= 1'b1;
+              state <= STATE_HEADER;
             end
           end
         end
@@ -219,7 +247,7 @@ module smse_mg_in
 
         STATE_CFG_DATA: begin
           if (beat_take) begin
-            if (beat_last != final_beat) begin
+            if (frame_error) begin
               event_descriptor <= 1'b1;
               state <= beat_last ? STATE_DESCRIPTOR : STATE_SKIP;
             end else if (beat_last) begin
@@ -236,6 +264,46 @@ module smse_mg_in
           end
         end
 
+        // a request over the length limit is refused once its frame has ended where it should
+        STATE_COUNT: begin
+          if (beat_take) begin
+            if (frame_error) begin
+              event_descriptor <= 1'b1;
+              state <= beat_last ? STATE_DESCRIPTOR : STATE_SKIP;
+            end else if (beat_last) begin
+              state <= STATE_REFUSE;
+            end
+          end
+        end
+
+        // the header is held in the lane until the check gives its number
+        STATE_HEADER: begin
+          if (out_free) begin
+            word_valid <= 1'b1;
+            if (length == 16'd0) begin
+              check_valid <= 1'b1;
+              state <= STATE_CHECK;
+            end else begin
+              state <= STATE_PAYLOAD;
+            end
+          end
+        end
+
+        STATE_PAYLOAD: begin
+          if (beat_take) begin
+            if (frame_error) begin
+              event_descriptor <= 1'b1;
+              state <= STATE_DROP;
+            end else begin
+              word_valid <= 1'b1;
+              if (beat_last) begin
+                check_valid <= 1'b1;
+                state <= STATE_CHECK;
+              end
+            end
+          end
+        end
+
         STATE_CHECK: begin
           if (check_ready) begin
             check_valid <= 1'b0;
@@ -245,55 +313,30 @@ module smse_mg_in
 
         STATE_CHECK_WAIT: begin
           if (check_done) begin
-            if (check_status == 2'd0) begin
-              job_valid <= 1'b1;
-              state <= STATE_HEADER;
-            end else begin
-              state <= STATE_REFUSE;
-            end
+            state <= (check_status == 2'd0) ? STATE_PATCH : STATE_REFUSE;
           end
         end
 
+        STATE_PATCH: begin
+          if (out_free) begin
+            word_valid <= 1'b1;
+            state <= STATE_DESCRIPTOR;
+          end
+        end
+
+        // a refused request is answered; a request that streamed then drops its words
         STATE_REFUSE: begin
-          // a refused request is answered, then its payload is dropped
           if (!refuse_valid || refuse_ready) begin
             refuse_valid <= 1'b1;
             event_refused <= 1'b1;
-            state <= (length == 16'd0) ? STATE_DESCRIPTOR : STATE_SKIP;
+            state <= (status == 2'd3) ? STATE_DESCRIPTOR : STATE_DROP;
           end
         end
 
-        // The job's fields are the descriptor registers, so the next frame
-        // waits until the dispatcher has taken the job.
-        STATE_HEADER: begin
-          if (out_free && (!job_valid || job_ready)) begin
-            word_valid <= 1'b1;
-            state <= (length == 16'd0) ? STATE_DESCRIPTOR : STATE_PAYLOAD;
-          end
-        end
-
-        STATE_PAYLOAD: begin
-          if (beat_take) begin
-            word_valid <= 1'b1;
-            if (final_beat) begin
-              if (!beat_last) begin
-                event_descriptor <= 1'b1;
-              end
-              state <= beat_last ? STATE_DESCRIPTOR : STATE_SKIP;
-            end else if (beat_last) begin
-              // early end: the lane still gets its full job
-              event_descriptor <= 1'b1;
-              state <= STATE_PAD;
-            end
-          end
-        end
-
-        STATE_PAD: begin
+        STATE_DROP: begin
           if (out_free) begin
             word_valid <= 1'b1;
-            if (final_beat) begin
-              state <= STATE_DESCRIPTOR;
-            end
+            state <= skip_after_drop ? STATE_SKIP : STATE_DESCRIPTOR;
           end
         end
 
@@ -321,15 +364,20 @@ module smse_mg_in
       job_id <= check_id;
       job_seq <= check_seq;
     end
+    // a tlast on a payload beat marks the end of the frame; without one the rest is skipped
+    if ((state == STATE_PAYLOAD) && beat_take) begin
+      skip_after_drop <= !beat_last;
+    end
+    if ((state == STATE_CHECK_WAIT) && check_done) begin
+      skip_after_drop <= 1'b0;
+    end
   end
 
   // beat counter for data and payload beats
   always_ff @(posedge clk) begin
     if (state == STATE_DESCRIPTOR) begin
       beat_count <= 12'd0;
-    end else if (((state == STATE_PAYLOAD) || (state == STATE_CFG_DATA)) && beat_take) begin
-      beat_count <= beat_count + 12'd1;
-    end else if ((state == STATE_PAD) && out_free) begin
+    end else if (beat_take) begin
       beat_count <= beat_count + 12'd1;
     end
   end
@@ -370,22 +418,25 @@ module smse_mg_in
   assign job_length = length[9:0];
   assign job_meta = {byte6, byte7, flags[7], flags[6:4]};
 
-  // words: the record header, then the plaintext
+  // Words: the record header, held until the patch gives its number, the
+  // plaintext, then the patch or the drop.
   always_ff @(posedge clk) begin
     case (state)
-      STATE_HEADER: begin
-        if (out_free && (!job_valid || job_ready)) begin
+      STATE_HEADER, STATE_PATCH: begin
+        if (out_free) begin
           word_data <= {job_seq, 16'd0, length, 8'd0, 7'd0, flags[0], check_session, RECORD_TYPE};
+          word_kind <= (state == STATE_HEADER) ? WORD_HELD : WORD_PATCH;
         end
       end
       STATE_PAYLOAD: begin
         if (beat_take) begin
           word_data <= beat_data & payload_mask;
+          word_kind <= WORD_DATA;
         end
       end
-      STATE_PAD: begin
+      STATE_DROP: begin
         if (out_free) begin
-          word_data <= 128'd0;
+          word_kind <= WORD_DROP;
         end
       end
       default: begin

@@ -19,4 +19,10 @@ package smse_pkg;
   localparam int TAG_BYTES = 16;
   localparam logic [7:0] RECORD_TYPE = 8'h06;
 
+  // kinds of a lane input word
+  localparam logic [1:0] WORD_DATA = 2'd0;
+  localparam logic [1:0] WORD_HELD = 2'd1;
+  localparam logic [1:0] WORD_PATCH = 2'd2;
+  localparam logic [1:0] WORD_DROP = 2'd3;
+
 endpackage
