@@ -315,7 +315,9 @@ one for the tag of an unwrap, and ceil(length / 16) + 2 wrap ring words or
 ceil(length / 16) + 1 unwrap ring words, and takes the least-loaded lane (most
 free reassembly words, lowest index on a tie) among those that are ready for
 a job, have the room and have no record still arriving. The two sources take
-turns when both wait.
+turns when both wait, and a request that no lane can take yet gives way when
+the other source waits, so received records waiting for unwrap ring space
+never hold up wraps.
 
 A receive record's job goes to its lane at the grant, and its words follow.
 A wrap is granted on its length alone, since ``u_mg`` checks it only at the

@@ -6,7 +6,8 @@
 // time by the lanes' credits. Each source's words then go to its granted lane.
 // A receive record's job goes to the lane at the grant. A wrap's job goes with
 // its patch word, after its words, and a drop word instead gives its
-// reservation back.
+// reservation back. A request that no lane can take gives way to the other
+// source.
 module smse_dispatch
   import smse_pkg::*;
 (
@@ -169,6 +170,13 @@ module smse_dispatch
   assign rx_job_ready = rx_grant;
   assign mg_job_ready = mg_grant;
 
+  // A request that no lane can take yet gives way when the other source waits,
+  // so received records waiting for unwrap ring space never hold up wraps, and
+  // the reverse. The source keeps its request, since it is answered only at the grant.
+  logic give_way;
+
+  assign give_way = request_valid && !grant && (request_from_mg ? rx_eligible : mg_eligible);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
@@ -182,7 +190,7 @@ module smse_dispatch
       if (take_request) begin
         request_valid <= 1'b1;
         last_from_mg <= pick_mg;
-      end else if (grant) begin
+      end else if (grant || give_way) begin
         request_valid <= 1'b0;
       end
       if (rx_grant) begin
