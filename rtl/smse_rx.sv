@@ -53,8 +53,11 @@ module smse_rx (
   logic         beat_ready;
   logic [144:0] beat;
 
+  // The beat comes from a register of its own, since the packet checks
+  // behind it are long and the slice's two entries stand at the west edge.
   smse_rx_slice #(
-    .WIDTH (145)
+    .WIDTH           (145),
+    .OUTPUT_REGISTER (1'b1)
   ) u_slice (
     .clk       (clk),
     .rst       (rst),
