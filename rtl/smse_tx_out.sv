@@ -204,7 +204,6 @@ module smse_tx_out
   logic        message_start;
   logic        packet_eom;
   logic [2:0]  packet_last_index;
-  logic        packet_extra;
   logic [15:0] packet_last_keep;
   logic        beat_needs_word;
   logic        beat_last;
@@ -213,10 +212,13 @@ module smse_tx_out
   assign message_start = message_first && (beat_index == 3'd0);
   assign packet_eom = message_start ? message_single : (packets_left == 5'd1);
   assign packet_last_index = !packet_eom ? 3'd4 : (message_start ? message_last_index : last_index);
-  assign packet_extra = !packet_eom || (message_start ? message_last_extra : last_extra);
   assign packet_last_keep = !packet_eom ? 16'h000f : (message_start ? message_last_keep : last_keep);
   assign beat_last = (beat_index == packet_last_index);
-  assign beat_needs_word = !(beat_last && packet_extra);
+
+  // Beat 0 always carries a word, and a later beat's packet shape is in the
+  // registers already, so the word handshake waits on no plan select.
+  assign beat_needs_word = (beat_index == 3'd0) ||
+                           !((beat_index == ((packets_left == 5'd1) ? last_index : 3'd4)) && ((packets_left != 5'd1) || last_extra));
   assign header = {message_first, packet_eom, packet_seq, (message_first ? message_meta[3:0] : meta[3:0]),
                    (message_first ? message_meta[11:4] : meta[11:4]), (message_first ? message_meta[19:12] : meta[19:12]), 8'h01};
 
