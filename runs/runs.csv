@@ -1,0 +1,5 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
+route-first,8de985d,place,-19.45,-343.15,,0,,106969,40600,netlist of 8f3cff0; ideal clocks; 434 gcell edges over adjusted capacity
+route-first,8de985d,cts,23.06,0,8.00,,,110703,40960,estimated wires; 3190 hold cells
+route-first,8de985d,grt,7.63,0,8.19,0,,114347,41173,global-route parasitics; 375 gcell edges over adjusted capacity; 6820 hold cells
+route-first,8de985d,route,14.13,0,8.14,,0,114347,41173,extracted; func at SS and FF; 383144 fillers aside
