@@ -89,8 +89,12 @@ module smse_rx_slice #(
       end
     end
 
+    // The port register is cleared too, so an output beat reads 0, not
+    // unknown, until the first one is loaded.
     always_ff @(posedge clk) begin
-      if (head_take) begin
+      if (rst) begin
+        output_data <= '0;
+      end else if (head_take) begin
         output_data <= head_data;
       end
     end

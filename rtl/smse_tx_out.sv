@@ -139,17 +139,20 @@ module smse_tx_out
   assign word_ready = is_tail_payload || (message_free && (!tag_split || spill_pending));
   assign emit = word_valid && message_free && !is_tail_payload;
 
+  // message_first steers the packet plan and the beat handshake, so it takes the reset
   always_ff @(posedge clk) begin
     if (rst) begin
       word_index <= 7'd0;
       spill_pending <= 1'b0;
       message_valid <= 1'b0;
+      message_first <= 1'b0;
     end else begin
       if (message_ready) begin
         message_valid <= 1'b0;
       end
       if (emit) begin
         message_valid <= 1'b1;
+        message_first <= is_header;
       end
       if (emit && tag_split) begin
         spill_pending <= !spill_pending;
@@ -177,7 +180,6 @@ module smse_tx_out
       held_word <= word_data;
     end
     if (emit) begin
-      message_first <= is_header;
       if (!tag_split) begin
         message_data <= word_data;
       end else if (spill_pending) begin
