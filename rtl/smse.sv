@@ -273,6 +273,7 @@ module smse
     .port_rst          (rst_east),
     .busy              (busy),
     .mg_in_tdata       (mg_in_tdata),
+    .mg_in_tkeep       (mg_in_tkeep),
     .mg_in_tlast       (mg_in_tlast),
     .mg_in_tvalid      (mg_in_tvalid),
     .mg_in_tready      (mg_in_tready),

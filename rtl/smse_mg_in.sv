@@ -17,6 +17,7 @@ module smse_mg_in
 
   // mg_in port
   input  logic [127:0] mg_in_tdata,
+  input  logic [15:0]  mg_in_tkeep,
   input  logic         mg_in_tlast,
   input  logic         mg_in_tvalid,
   output logic         mg_in_tready,
@@ -74,21 +75,22 @@ module smse_mg_in
   localparam logic [7:0] OP_READ = 8'h03;
   localparam logic [7:0] OBJECT_KEY = 8'h01;
 
-  // input slice; tkeep is not needed, since the length field gives every byte
+  // Input slice. Of tkeep only byte 15 is kept: the length field gives every
+  // other byte, and a last beat without it ends a frame inside its descriptor.
   logic         slice_ready;
   logic         slice_valid;
-  logic [128:0] slice_beat;
+  logic [129:0] slice_beat;
   logic         stage_free;
 
   smse_rx_slice #(
-    .WIDTH (129)
+    .WIDTH (130)
   ) u_slice (
     .clk       (clk),
     .rst       (rst),
     .hold      (busy),
     .in_valid  (mg_in_tvalid),
     .in_ready  (slice_ready),
-    .in_data   ({mg_in_tlast, mg_in_tdata}),
+    .in_data   ({mg_in_tlast, mg_in_tkeep[15], mg_in_tdata}),
     .out_valid (slice_valid),
     .out_ready (stage_free),
     .out_data  (slice_beat)
@@ -103,6 +105,7 @@ module smse_mg_in
   logic         beat_ready;
   logic         beat_take;
   logic [127:0] beat_data;
+  logic         beat_full;
   logic         beat_last;
 
   assign beat_take = beat_valid && beat_ready;
@@ -118,7 +121,7 @@ module smse_mg_in
 
   always_ff @(posedge clk) begin
     if (stage_free && slice_valid) begin
-      {beat_last, beat_data} <= slice_beat;
+      {beat_last, beat_full, beat_data} <= slice_beat;
     end
   end
 
@@ -154,11 +157,14 @@ module smse_mg_in
   logic [11:0] in_beats;
   logic        in_length_zero;
   logic        last_mismatch;
+  logic        descriptor_bad;
 
   assign in_length = beat_data[47:32];
   assign in_beats = 12'(({1'b0, in_length} + 17'd15) >> 4);
   assign in_length_zero = (in_length == 16'd0);
   assign last_mismatch = beat_last != in_length_zero;
+  assign descriptor_bad = (beat_last && !beat_full) ||
+                          ((beat_data[7:0] != OP_WRAP) && (beat_data[7:0] != OP_WRITE) && (beat_data[7:0] != OP_READ));
 
   // payload beats of a wrap, bytes past the length cleared
   logic         last_payload;
@@ -221,10 +227,7 @@ module smse_mg_in
       case (state)
         STATE_DESCRIPTOR: begin
           if (beat_take) begin
-            if ((beat_data[7:0] != OP_WRAP) && (beat_data[7:0] != OP_WRITE) && (beat_data[7:0] != OP_READ)) begin
-              event_descriptor <= 1'b1;
-              state <= beat_last ? STATE_DESCRIPTOR : STATE_SKIP;
-            end else if (last_mismatch) begin
+            if (descriptor_bad || last_mismatch) begin
               event_descriptor <= 1'b1;
               state <= beat_last ? STATE_DESCRIPTOR : STATE_SKIP;
             end else if (beat_data[7:0] != OP_WRAP) begin
