@@ -358,8 +358,11 @@ for 697 cycles against the 63 of its frame.
 
 A message that ``u_rx`` drops after dispatch is completed with zero words up
 to the length that its lane expects, and its entry is aborted through
-``rx_abort``. A message longer than its header says is aborted as soon as its
-tag word has gone to the lane, so its verdict can never come first.
+``rx_abort`` before the first zero word, so control knows of the drop before
+the lane can report the record done, and the verdict is discard whatever the
+tag. The tag word goes to the lane only when it is the last word of the EOM
+packet and the length matches. A message longer than its header says gets a
+zero word in place of its tag, so its real tag never reaches the lane.
 
 ``u_mg`` passes a refused wrap request to ``u_mg_out`` as ``refuse_valid`` and
 ``refuse_ready`` with the request's session, flags, length, EIDs and the

@@ -4,7 +4,9 @@
 // for the slot check, and once a lane is granted the header, the payload
 // words (bytes past the length cleared) and the realigned tag word go to the
 // dispatcher. A message that fails after dispatch is padded with zero words up
-// to the length its lane expects, and its in-flight entry is aborted.
+// to the length its lane expects, and its in-flight entry is aborted before
+// the first zero word. The tag word goes to the lane only when it ends the
+// message exactly, so a dropped record never carries its real tag.
 module smse_rx_message
   import smse_pkg::*;
 (
@@ -179,7 +181,7 @@ module smse_rx_message
           word_index <= word_index + 7'd1;
           if (tag_step) begin
             padding <= 1'b0;
-            active <= 1'b0;
+            active <= (phase == PHASE_FAILED);
           end
         end
       end else if (cur_drop) begin
@@ -240,12 +242,18 @@ module smse_rx_message
           end
           PHASE_STREAM: begin
             if (out_free && word_valid) begin
-              out_valid <= 1'b1;
-              word_index <= word_index + 7'd1;
               cur_left <= cur_left - 3'd1;
-              if (tag_step) begin
-                phase <= message_complete ? PHASE_COMPLETE : PHASE_FAILED;
-                abort_valid <= !message_complete;
+              if (tag_step && !message_complete) begin
+                // too long: a zero word takes the tag's place after the abort, and the rest is skipped to EOM
+                abort_valid <= 1'b1;
+                padding <= 1'b1;
+                phase <= PHASE_FAILED;
+              end else begin
+                out_valid <= 1'b1;
+                word_index <= word_index + 7'd1;
+                if (tag_step) begin
+                  phase <= PHASE_COMPLETE;
+                end
               end
             end
           end
