@@ -1,4 +1,4 @@
-"""Picture of a placed or routed layout from its DEF: cells, macros, regions, pins and, if routed, wires."""
+"""Picture of a placed or routed layout from its DEF: cell area, macros, regions, pins and, if routed, long wires."""
 
 import argparse
 import os
@@ -6,24 +6,30 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-SHOWN = {
-    "OUTLINE": (0x4a7fb0, 0x1f3f5f),
-    "M4.OBS": (0xc8c8c8, 0x505050),
-    "REGIONS": (0xe0a030, 0xe0a030),
-    "M4.PIN": (0xd04040, 0xd04040),
-    "M5.PIN": (0xd04040, 0xd04040),
-    "M6.PIN": (0xd04040, 0xd04040),
-    "M7.PIN": (0xd04040, 0xd04040),
-}
+LEFS = (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x64.lef",
+    "fakeram_256x128.lef",
+)
 
-# upper signal layers and the top straps of a routed layout, faint, drawn below the outlines
-WIRES = {
-    "M3": (0xb8d8b0, 0xb8d8b0),
-    "M4": (0xa8c8e8, 0xa8c8e8),
-    "M5": (0xe8c8a0, 0xe8c8a0),
-    "M6": (0xd0b0e0, 0xd0b0e0),
-    "M7": (0xe0a0a0, 0xe0a0a0),
-}
+# Drawn layers, bottom first: name, fill, frame, dither pattern (0 solid, 1 hollow, 5 hatched).
+# At a few hundred pixels a std cell is under a pixel wide, so cells are merged into one
+# light area with no outlines, and only the macros keep a frame.
+STYLE = [
+    ("die", 0xf4f4f4, 0x404040, 0),
+    ("cells", 0xc4d0de, 0xc4d0de, 0),
+    ("M5", 0xd8a060, 0xd8a060, 0),
+    ("M7", 0x9060b0, 0x9060b0, 0),
+    ("regions", 0xe0a030, 0xe0a030, 5),
+    ("macros", 0xe8b4b4, 0x803030, 0),
+    ("pins", 0xd04040, 0xd04040, 0),
+]
+
+# physical cells that hold no logic
+SKIPPED = ("FILLER", "TAPCELL", "DECAP")
 
 
 def main():
@@ -31,38 +37,84 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
-    parser.add_argument("--routed", action="store_true", help="draw the wires of M3 to M7 too")
+    parser.add_argument("--routed", action="store_true", help="draw the long signal wires of M5 and M7 too")
+    parser.add_argument("--long-wire", type=float, default=40.0, help="shortest wire drawn, in um")
     args = parser.parse_args()
 
-    lef_dir = os.path.join(os.environ.get("PLATFORM_DIR", os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")), "lef")
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ["FLOW_HOME"], "platforms/asap7"))
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
-    config.lef_files = [os.path.join(lef_dir, name) for name in (
-        "asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef",
-        "fakeram_256x128.lef")]
+    # supply straps on a layer of their own, apart from the signal wires
+    config.special_routing_suffix = ".SPECIAL"
+    config.special_routing_datatype = 100
+    config.lef_files = [os.path.join(platform, "lef", name) for name in LEFS]
+    source = db.Layout()
+    source.read(args.def_file, options)
+    top = source.top_cell()
+
+    # cell area and macros from the instances of the top cell
+    cells = db.Region()
+    macros = db.Region()
+    for inst in top.each_inst():
+        name = inst.cell.name
+        if name.startswith("fakeram"):
+            macros.insert(inst.bbox())
+        elif not name.startswith(SKIPPED) and inst.cell.bbox().width() > 0:
+            cells.insert(inst.bbox())
+    cells.merge()
+
+    picture = db.Layout()
+    picture.dbu = source.dbu
+    out = picture.create_cell(top.name)
+    shapes = {
+        "die": db.Region(top.bbox()),
+        "cells": cells,
+        "macros": macros,
+    }
+
+    def layer_shapes(name):
+        index = source.find_layer(db.LayerInfo(name))
+        return db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
+
+    shapes["regions"] = layer_shapes("REGIONS")
+    shapes["pins"] = db.Region()
+    for layer in ("M4.PIN", "M5.PIN", "M6.PIN", "M7.PIN"):
+        index = source.find_layer(db.LayerInfo(layer))
+        if index is not None:
+            shapes["pins"] += db.Region(top.shapes(index))
+    # only the long runs, such as the pass-through bits; the rest would cover the die
+    if args.routed:
+        long_run = round(args.long_wire / source.dbu)
+        for layer in ("M5", "M7"):
+            shapes[layer] = db.Region()
+            for polygon in layer_shapes(layer).each():
+                box = polygon.bbox()
+                if max(box.width(), box.height()) >= long_run:
+                    shapes[layer].insert(polygon)
 
     view = lay.LayoutView()
-    view.load_layout(args.def_file, options, True)
-    view.max_hier()
-    view.add_missing_layers()
     view.set_config("background-color", "#ffffff")
-    shown = dict(WIRES, **SHOWN) if args.routed else SHOWN
-    for layer in view.each_layer():
-        name = layer.source.split()[0]
-        layer.visible = name in shown
-        if name in shown:
-            layer.fill_color, layer.frame_color = shown[name]
-            layer.dither_pattern = 0 if name != "REGIONS" else 5
-            layer.width = 1
-            # with fillers every row is full, so outlines are drawn hollow over the wires
-            if args.routed and name == "OUTLINE":
-                layer.dither_pattern = 1
+    view.set_config("grid-visible", "false")
+    for number, (name, fill, frame, dither) in enumerate(STYLE):
+        if name not in shapes:
+            continue
+        index = picture.layer(number, 0, name)
+        out.shapes(index).insert(shapes[name])
+    view.show_layout(picture, False)
+    view.max_hier()
+    view.clear_layers()
+    for number, (name, fill, frame, dither) in enumerate(STYLE):
+        if name not in shapes:
+            continue
+        props = lay.LayerPropertiesNode()
+        props.source = f"{number}/0@1"
+        props.fill_color = fill
+        props.frame_color = frame
+        props.dither_pattern = dither
+        props.width = 1 if name in ("die", "macros") else 0
+        view.insert_layer(view.end_layers(), props)
     view.zoom_fit()
     box = view.box()
     height = round(args.width * box.height() / box.width())
