@@ -77,25 +77,28 @@ module smse_rx_slice #(
 
   if (OUTPUT_REGISTER) begin : g_output
     logic             output_valid;
+    logic             output_full;
     logic [WIDTH-1:0] output_data;
 
     assign head_take = head_valid & (!output_valid | out_ready);
 
+    // output_full is a copy of output_valid for the data enable alone, so the
+    // ready input reaches the pointers without the enable's fan-out of WIDTH
     always_ff @(posedge clk) begin
       if (rst) begin
         output_valid <= 1'b0;
+        output_full <= 1'b0;
       end else if (!output_valid | out_ready) begin
         output_valid <= head_valid;
+        output_full <= head_valid;
       end
     end
 
-    // The port register is cleared too, so an output beat reads 0, not
-    // unknown, until the first one is loaded.
+    // The register loads whenever it is free, and 0 when no beat waits, so the
+    // port never shows an unknown beat.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        output_data <= '0;
-      end else if (head_take) begin
-        output_data <= head_data;
+      if (!output_full | out_ready) begin
+        output_data <= head_data & {WIDTH{head_valid}};
       end
     end
 
