@@ -293,13 +293,30 @@ module smse_context_pipe
   always_comb begin
     if (busy) begin
       ctx_enable = '1;
-      ctx_address = sweep_count[7:0];
     end else if (write_cycle) begin
       ctx_enable = writes & {GROUPS{op_b.valid}};
-      ctx_address = op_b.session;
     end else begin
       ctx_enable = reads & {GROUPS{op_a.valid}};
-      ctx_address = op_a.session;
+    end
+  end
+
+  // The address is registered a cycle ahead (the sweep's next count, op_a's
+  // session after a write cycle, op_b's after a read cycle), so the address
+  // of the ten macros and of the key port starts at a flop, not behind the
+  // phase select.
+  logic busy_next;
+
+  assign busy_next = busy && !(&sweep_count[7:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_address <= 8'd0;
+    end else if (busy_next) begin
+      ctx_address <= sweep_count[7:0] + 8'd1;
+    end else if (write_cycle) begin
+      ctx_address <= op_next.session;
+    end else begin
+      ctx_address <= op_b.session;
     end
   end
 
@@ -531,22 +548,21 @@ module smse_context_pipe
   assign key_bus_lane = op_b.lane;
   assign key_bus_salt = salt_selected;
 
+  assign key_port_address_next = ctx_address;
+
   // key store port for the next cycle: op_a's read after a read cycle, op_b's
   // write after a write cycle
   always_comb begin
     key_port_enable_next = 4'd0;
     key_port_write_next = 1'b0;
     key_port_data_next = 1'b0;
-    key_port_address_next = op_a.session;
     if (busy) begin
       key_port_enable_next = 4'hf;
       key_port_write_next = 1'b1;
-      key_port_address_next = sweep_count[7:0];
     end else if (write_cycle) begin
       key_port_enable_next[{op_b.dir, op_b.gen}] = op_b.valid && writes_key;
       key_port_write_next = op_b.valid && writes_key;
       key_port_data_next = op_b.valid && writes_key;
-      key_port_address_next = op_b.session;
     end else begin
       key_port_enable_next[{op_a.dir, op_a.gen}] = op_a.valid && op_a.key_load;
     end
