@@ -94,8 +94,12 @@ module smse_tx_out
   logic [6:0]   word_index;
   logic [5:0]   payload_words;
   logic [3:0]   tail_bytes;
+  logic         tail_partial;
+  logic [15:0]  tail_mask;
   logic [127:0] held_word;
+  logic         tag_merged;
   logic         spill_pending;
+  logic         tag_merge;
 
   logic         message_valid;
   logic         message_ready;
@@ -117,16 +121,31 @@ module smse_tx_out
   logic         is_tail_payload;
   logic         is_tag;
   logic         tag_split;
-  logic [255:0] tag_shifted;
+  logic [255:0] tag_doubled;
+  logic [127:0] tag_rotated;
+  logic [127:0] tag_high;
+  logic [127:0] tag_low;
   logic         message_free;
   logic         emit;
 
   assign length_words = 6'((word_length + 10'd15) >> 4);
   assign is_header = (word_index == 7'd0);
-  assign is_tail_payload = !is_header && (word_index[5:0] == payload_words) && (tail_bytes != 4'd0);
+  assign is_tail_payload = !is_header && (word_index[5:0] == payload_words) && tail_partial;
   assign is_tag = !is_header && (word_index[5:0] == payload_words + 6'd1);
-  assign tag_split = is_tag && (tail_bytes != 4'd0);
-  assign tag_shifted = {word_data, 128'd0} >> {(5'd16 - {1'b0, tail_bytes}), 3'd0};
+  assign tag_split = is_tag && tail_partial;
+
+  // The tag is rotated up by the tail's bytes: those below the tail spill into
+  // the next word, the rest complete the held one. The byte mask is kept from
+  // the header, and the rotation only ever loads held_word, which then feeds
+  // the message register.
+  always_comb begin
+    tag_doubled = {word_data, word_data} << {tail_bytes, 3'd0};
+    tag_rotated = tag_doubled[255:128];
+    for (int i = 0; i < 16; i++) begin
+      tag_high[i*8 +: 8] = tag_rotated[i*8 +: 8] & {8{tail_mask[i]}};
+      tag_low[i*8 +: 8] = tag_rotated[i*8 +: 8] & {8{!tail_mask[i]}};
+    end
+  end
   assign message_free = !message_valid || message_ready;
 
   // Packets carry 64 record bytes but the last, which carries the rest after
@@ -134,15 +153,19 @@ module smse_tx_out
   assign length_end = word_length + 10'd31;
   assign last_bytes = {1'b0, length_end[5:0]} + 7'd1;
 
-  // The last ciphertext word waits for the tag. A tag that straddles two
-  // message words stays in the slice for a second cycle to give its spill.
+  // The last ciphertext word waits in held_word for the tag. A tag that
+  // straddles two message words first merges its low bytes into held_word,
+  // which then leaves while its spill takes its place, and the tag stays in the
+  // slice until the spill leaves too.
+  assign tag_merge = word_valid && tag_split && !tag_merged && !spill_pending;
   assign word_ready = is_tail_payload || (message_free && (!tag_split || spill_pending));
-  assign emit = word_valid && message_free && !is_tail_payload;
+  assign emit = word_valid && message_free && !is_tail_payload && (!tag_split || tag_merged || spill_pending);
 
   // message_first steers the packet plan and the beat handshake, so it takes the reset
   always_ff @(posedge clk) begin
     if (rst) begin
       word_index <= 7'd0;
+      tag_merged <= 1'b0;
       spill_pending <= 1'b0;
       message_valid <= 1'b0;
       message_first <= 1'b0;
@@ -154,8 +177,12 @@ module smse_tx_out
         message_valid <= 1'b1;
         message_first <= is_header;
       end
+      if (tag_merge) begin
+        tag_merged <= 1'b1;
+      end
       if (emit && tag_split) begin
-        spill_pending <= !spill_pending;
+        tag_merged <= 1'b0;
+        spill_pending <= tag_merged;
       end
       if (word_valid && word_ready) begin
         word_index <= is_tag ? 7'd0 : (word_index + 7'd1);
@@ -167,6 +194,11 @@ module smse_tx_out
     if (word_valid && word_ready && is_header) begin
       payload_words <= length_words;
       tail_bytes <= word_length[3:0];
+      // a flag of its own keeps the word handshake off the rotation's select lines
+      tail_partial <= (word_length[3:0] != 4'd0);
+      for (int i = 0; i < 16; i++) begin
+        tail_mask[i] <= (4'(i) < word_length[3:0]);
+      end
       message_meta <= word_meta;
       message_packets <= {1'b0, length_end[9:6]} + 5'd1;
       message_single <= (length_end[9:6] == 4'd0);
@@ -179,14 +211,14 @@ module smse_tx_out
     if (word_valid && is_tail_payload) begin
       held_word <= word_data;
     end
+    if (tag_merge) begin
+      held_word <= held_word | tag_low;
+    end
+    if (emit && tag_merged) begin
+      held_word <= tag_high;
+    end
     if (emit) begin
-      if (!tag_split) begin
-        message_data <= word_data;
-      end else if (spill_pending) begin
-        message_data <= tag_shifted[255:128];
-      end else begin
-        message_data <= held_word | tag_shifted[127:0];
-      end
+      message_data <= tag_split ? held_word : word_data;
     end
   end
 
@@ -208,6 +240,7 @@ module smse_tx_out
   logic [2:0]  packet_last_index;
   logic [15:0] packet_last_keep;
   logic        beat_needs_word;
+  logic        needs_word_after;
   logic        beat_last;
   logic [31:0] header;
 
@@ -217,10 +250,20 @@ module smse_tx_out
   assign packet_last_keep = !packet_eom ? 16'h000f : (message_start ? message_last_keep : last_keep);
   assign beat_last = (beat_index == packet_last_index);
 
-  // Beat 0 always carries a word, and a later beat's packet shape is in the
-  // registers already, so the word handshake waits on no plan select.
-  assign beat_needs_word = (beat_index == 3'd0) ||
-                           !((beat_index == ((packets_left == 5'd1) ? last_index : 3'd4)) && ((packets_left != 5'd1) || last_extra));
+  // Whether a beat takes a message word is registered with the beat's step:
+  // beat 0 always does, and a later beat does unless it is the short fifth
+  // beat of a full packet or the extra last beat of the last one. So the word
+  // handshake starts from a flop.
+  logic [4:0] packets_after;
+  logic [2:0] last_index_after;
+  logic       last_extra_after;
+
+  assign packets_after = message_start ? message_packets : packets_left;
+  assign last_index_after = message_start ? message_last_index : last_index;
+  assign last_extra_after = message_start ? message_last_extra : last_extra;
+  assign needs_word_after = beat_last ||
+                            !(((beat_index + 3'd1) == ((packets_after == 5'd1) ? last_index_after : 3'd4)) &&
+                              ((packets_after != 5'd1) || last_extra_after));
   assign header = {message_first, packet_eom, packet_seq, (message_first ? message_meta[3:0] : meta[3:0]),
                    (message_first ? message_meta[11:4] : meta[11:4]), (message_first ? message_meta[19:12] : meta[19:12]), 8'h01};
 
@@ -247,7 +290,9 @@ module smse_tx_out
     if (rst) begin
       beat_index <= 3'd0;
       packet_seq <= 2'd0;
+      beat_needs_word <= 1'b1;
     end else if (beat_push) begin
+      beat_needs_word <= needs_word_after;
       if (beat_last) begin
         beat_index <= 3'd0;
         packet_seq <= packet_eom ? 2'd0 : (packet_seq + 2'd1);
