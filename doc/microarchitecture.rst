@@ -286,8 +286,10 @@ Every stream port has a register slice (``smse_rx_slice``), a two-entry FIFO
 whose free entry loads every cycle from a registered enable, so an input's
 ``tvalid`` and an output's ``tready`` only move pointers and valid bits. The
 output slices and the ``tr_in`` slice add one register behind the FIFO, so
-``tdata`` leaves from a flop and the packet checks start from one, and
-``u_mg`` registers each beat beside its decode. ``tready`` and ``tvalid``
+``tdata`` leaves from a flop and the packet checks start from one (``u_rx``
+also registers the beat's byte count there), and ``u_mg`` registers each beat
+beside its decode. An output register loads whenever it is free, and 0 when
+no beat waits, so the ports never show an unknown beat. ``tready`` and ``tvalid``
 come from flops. They are ANDed after the flop with
 the inverted ``port_rst`` of their unit, which comes from ``u_west_reset`` for
 ``tr_*`` and from ``u_east_reset`` for ``mg_*`` and asserts as soon as

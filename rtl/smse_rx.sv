@@ -49,15 +49,12 @@ module smse_rx (
 
   // input slice
   logic         slice_ready;
-  logic         beat_valid;
-  logic         beat_ready;
-  logic [144:0] beat;
+  logic         head_valid;
+  logic         head_ready;
+  logic [144:0] head;
 
-  // The beat comes from a register of its own, since the packet checks
-  // behind it are long and the slice's two entries stand at the west edge.
   smse_rx_slice #(
-    .WIDTH           (145),
-    .OUTPUT_REGISTER (1'b1)
+    .WIDTH (145)
   ) u_slice (
     .clk       (clk),
     .rst       (rst),
@@ -65,10 +62,43 @@ module smse_rx (
     .in_valid  (tr_in_tvalid),
     .in_ready  (slice_ready),
     .in_data   ({tr_in_tlast, tr_in_tkeep, tr_in_tdata}),
-    .out_valid (beat_valid),
-    .out_ready (beat_ready),
-    .out_data  (beat)
+    .out_valid (head_valid),
+    .out_ready (head_ready),
+    .out_data  (head)
   );
+
+  // The beat comes from a register of its own, since the packet checks
+  // behind it are long and the slice's two entries stand at the west edge.
+  // Its byte count is taken on the way in, so the checks start from it.
+  logic         beat_valid;
+  logic         beat_ready;
+  logic [144:0] beat;
+  logic [4:0]   beat_keep_count;
+  logic [4:0]   head_keep_count;
+
+  always_comb begin
+    head_keep_count = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      head_keep_count = head_keep_count + {4'd0, head[128 + i]};
+    end
+  end
+
+  assign head_ready = !beat_valid || beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else if (head_ready) begin
+      beat_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid && head_ready) begin
+      beat <= head;
+      beat_keep_count <= head_keep_count;
+    end
+  end
 
   // no beat is taken on any edge while the reset is asserted
   assign tr_in_tready = slice_ready && !port_rst;
@@ -95,6 +125,7 @@ module smse_rx (
     .beat_data      (beat[127:0]),
     .beat_keep      (beat[143:128]),
     .beat_last      (beat[144]),
+    .beat_keep_count (beat_keep_count),
     .timeout_cycles (timeout_cycles),
     .word_valid     (packet_word_valid),
     .word_data      (packet_word_data),

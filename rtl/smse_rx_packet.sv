@@ -14,6 +14,7 @@ module smse_rx_packet (
   input  logic [127:0] beat_data,
   input  logic [15:0]  beat_keep,
   input  logic         beat_last,
+  input  logic [4:0]   beat_keep_count,
 
   input  logic [15:0]  timeout_cycles,
 
@@ -46,12 +47,12 @@ module smse_rx_packet (
   logic [4:0]   keep_count;
 
   always_comb begin
-    keep_count = 5'd0;
     for (int i = 0; i < 16; i++) begin
       keep_mask[i*8 +: 8] = {8{beat_keep[i]}};
-      keep_count = keep_count + {4'd0, beat_keep[i]};
     end
   end
+
+  assign keep_count = beat_keep_count;
 
   assign data_masked = beat_data & keep_mask;
 
