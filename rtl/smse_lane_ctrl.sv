@@ -250,7 +250,23 @@ module smse_lane_ctrl (
     assign queue[entry] = fields;
   end
 
+  // The head entry is kept in a register of its own, loaded as a job joins an
+  // empty head place or as the record ahead leaves, so the MAC's length masks
+  // start from flops and not from the queue's read select.
+  logic [34:0] head;
+  logic [1:0]  head_slot;
+
+  assign head_slot = queue_read[1:0] + {1'b0, record_done};
+
+  always_ff @(posedge clk) begin
+    if (accept && (queue_write[1:0] == head_slot)) begin
+      head <= {job_id, job_length, job_meta};
+    end else if (record_done) begin
+      head <= queue[head_slot];
+    end
+  end
+
   assign record_valid = queue_write != queue_read;
-  assign {record_encrypt, record_entry, record_length, record_meta} = queue[queue_read[1:0]];
+  assign {record_encrypt, record_entry, record_length, record_meta} = head;
 
 endmodule
