@@ -30,7 +30,7 @@ report_tns
 # ---------------------------------------------------------------- repair
 
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

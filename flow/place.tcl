@@ -121,7 +121,7 @@ source $flow_dir/scan_stitch.tcl
 # ---------------------------------------------------------------- repair and legalization
 
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 detailed_placement
 
 # Setup repair on placement wires, so the clock tree starts from a placement

@@ -260,6 +260,24 @@ proc package_constant {name} {
 set scan_dp_chains [package_constant SCAN_DP_CHAINS]
 set scan_core_chains [package_constant SCAN_CORE_CHAINS]
 
+# ---------------------------------------------------------------- ports
+
+# Both modes hold the test pins by case analysis (the values are the
+# functional ones). Repair passes over constant nets, so the scan-enable
+# nets, which reach every scan flop, kept slews of over 400 ps at SS. Design
+# repair runs with the case analysis lifted and set again afterwards.
+set case_ports {scan_en 0 test_mode 0}
+
+proc repair_design_all_nets {args} {
+  foreach {port value} $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} $::case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # ---------------------------------------------------------------- placement
 
 set route_layer_min M2
