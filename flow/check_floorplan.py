@@ -386,7 +386,7 @@ def check_chains(findings, layout, cells, settings, dp_chains):
 
     def single_stage(inst):
         cell = cells.get(master_of(inst))
-        return cell is not None and re.match(r"^(BUF|INV|HB)", master_of(inst))
+        return cell is not None and re.match(r"^(BUF|INV|CKINV|HB)", master_of(inst))
 
     def driver(net):
         for inst, pin in layout.nets.get(net, []):

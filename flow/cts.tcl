@@ -46,11 +46,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 # stood 100 um south of them in the band under the key columns. A buffer
 # whose loads all lie in one region joins it and moves to their centre;
 # a second round takes the level above where its loads moved in.
-proc group_of {inst} {
-  set group [$inst getGroup]
-  return [expr {$group eq "NULL" ? "" : [$group getName]}]
-}
-
 set moved 0
 for {set round 0} {$round < 3} {incr round} {
   set moved_now 0

@@ -118,6 +118,74 @@ global_connect
 
 source $flow_dir/scan_stitch.tcl
 
+# ---------------------------------------------------------------- port buffers
+
+# Every port that switches gets a buffer, so no port meets a flop or gate
+# directly. buffer_ports passes over ports under case analysis, so the test
+# pins lose it for this step too.
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+foreach {port value} $case_ports {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach {port value} $case_ports {
+  set_case_analysis $value [get_ports $port]
+}
+
+# The slice and pass-through flops stand in regions along their edge, and
+# the legalizer keeps cells of no group out of a region, so a port buffer
+# joins the region of the cells on its nets, or of those one gate further
+# (the pass-through inputs meet a reset gate ahead of their flops).
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} { continue }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} { lappend found [$other getInst] }
+    }
+  }
+  return $found
+}
+
+proc neighbour_groups {cells} {
+  set groups [lsort -unique [lmap cell $cells {group_of $cell}]]
+  return [lsearch -all -inline -not -exact $groups ""]
+}
+
+# The net between a port and its buffer is kept as it is: setup repair
+# rebuilt logic on mg_in_tvalid and left a gate on the port.
+set port_buffers 0
+set joined 0
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} { continue }
+  incr port_buffers
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+  }
+  set near [neighbours $inst]
+  set groups [neighbour_groups $near]
+  if {![llength $groups]} {
+    set further {}
+    foreach cell $near {
+      if {![[$cell getMaster] isBlock] && ![is_sequential [$cell getMaster]]} {
+        lappend further {*}[neighbours $cell]
+      }
+    }
+    set groups [neighbour_groups $further]
+  }
+  if {[llength $groups] == 1} {
+    [$block findGroup [lindex $groups 0]] addInst $inst
+    incr joined
+  }
+}
+puts "port buffers: $port_buffers, $joined of them in the region of their flops"
+
 # ---------------------------------------------------------------- repair and legalization
 
 estimate_parasitics -placement

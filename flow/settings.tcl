@@ -280,6 +280,12 @@ proc repair_design_all_nets {args} {
 
 # ---------------------------------------------------------------- placement
 
+# placement group of an instance, empty for none
+proc group_of {inst} {
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" ? "" : [$group getName]}]
+}
+
 set route_layer_min M2
 set route_layer_max M7
 set clock_layer_min M4
