@@ -268,6 +268,7 @@ report_worst_slack -min
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_port_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,6 +33,7 @@ global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_port_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
 check_placement -verbose

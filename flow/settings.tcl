@@ -278,6 +278,23 @@ proc repair_design_all_nets {args} {
   }
 }
 
+# Sign-off reads the port budgets in a session for each corner, and its
+# reference register at FF stood 9 to 12 ps ahead of the one that the flow's
+# two-corner session picks, so an input padded to the common margin missed
+# hold by 1 ps. Paths from the ports get a second hold repair to a wider
+# margin, with the paths from registers and macros set aside for it.
+set port_hold_margin 20.0
+
+proc repair_port_hold {} {
+  set registers [all_registers -clock_pins]
+  set macros [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_false_path -hold -from $registers
+  set_false_path -hold -from $macros
+  repair_timing -hold -hold_margin $::port_hold_margin
+  unset_path_exceptions -hold -from $registers
+  unset_path_exceptions -hold -from $macros
+}
+
 # ---------------------------------------------------------------- placement
 
 # placement group of an instance, empty for none
