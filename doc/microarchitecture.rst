@@ -322,9 +322,15 @@ one for the tag of an unwrap, and ceil(length / 16) + 2 wrap ring words or
 ceil(length / 16) + 1 unwrap ring words, and takes the least-loaded lane (most
 free reassembly words, lowest index on a tie) among those that are ready for
 a job, have the room and have no record still arriving. The two sources take
-turns when both wait, and a request that no lane can take yet gives way when
-the other source waits, so received records waiting for unwrap ring space
-never hold up wraps.
+turns when both wait. A request gives way to the other source only while no
+lane has room for it in the hold ring of its own direction, which the other
+source never uses, so received records waiting for unwrap ring space never
+hold up wraps, and the reverse. A request that is short only of reassembly
+words or of a free lane keeps its place, because a wrap needs one reassembly
+word fewer than an unwrap of the same length and would otherwise always fit
+first. Once its hold ring has room, a record is therefore passed by at most
+one record of the other source, and it waits no longer than the lanes take
+to consume the words of the records already granted.
 
 A receive record's job goes to its lane at the grant, and its words follow.
 A wrap is granted on its length alone, since ``u_mg`` checks it only at the

@@ -6,8 +6,8 @@
 // time by the lanes' credits. Each source's words then go to its granted lane.
 // A receive record's job goes to the lane at the grant. A wrap's job goes with
 // its patch word, after its words, and a drop word instead gives its
-// reservation back. A request that no lane can take gives way to the other
-// source.
+// reservation back. A request that no lane's hold ring can take gives way to
+// the other source.
 module smse_dispatch
   import smse_pkg::*;
 (
@@ -111,12 +111,14 @@ module smse_dispatch
   logic [LANES-1:0][7:0] wrap_free;
   logic [LANES-1:0][7:0] unwrap_free;
   logic [LANES-1:0]      arriving;
+  logic [LANES-1:0]      ring_room;
   logic [LANES-1:0]      eligible;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       arriving[i] = (rx_active && (rx_lane == LANE_BITS'(i))) || (mg_active && (mg_lane == LANE_BITS'(i))) || job_valid[i];
-      eligible[i] = job_ready[i] && !arriving[i] && (input_free[i] >= {2'd0, need_input}) && ((request_from_mg ? wrap_free[i] : unwrap_free[i]) >= {1'd0, need_ring});
+      ring_room[i] = (request_from_mg ? wrap_free[i] : unwrap_free[i]) >= {1'd0, need_ring};
+      eligible[i] = job_ready[i] && !arriving[i] && (input_free[i] >= {2'd0, need_input}) && ring_room[i];
     end
   end
 
@@ -170,12 +172,16 @@ module smse_dispatch
   assign rx_job_ready = rx_grant;
   assign mg_job_ready = mg_grant;
 
-  // A request that no lane can take yet gives way when the other source waits,
-  // so received records waiting for unwrap ring space never hold up wraps, and
-  // the reverse. The source keeps its request, since it is answered only at the grant.
+  // A request gives way to the other source only while no lane has room in
+  // its own direction's hold ring, which the other source never takes, so
+  // received records waiting for unwrap ring space never hold up wraps, and
+  // the reverse. A request short of reassembly words or a free lane keeps the
+  // register instead, because a wrap needs one reassembly word fewer than an
+  // unwrap of the same length and would otherwise always fit first. The
+  // source keeps its request, since it is answered only at the grant.
   logic give_way;
 
-  assign give_way = request_valid && !grant && (request_from_mg ? rx_eligible : mg_eligible);
+  assign give_way = request_valid && !grant && (ring_room == '0) && (request_from_mg ? rx_eligible : mg_eligible);
 
   always_ff @(posedge clk) begin
     if (rst) begin
