@@ -23,5 +23,19 @@ foreach {layer resistance} $top_layer_rc {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/final.spef
 
+# ports that meet anything but a buffer
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered [$bterm getName]
+      break
+    }
+  }
+}
+puts "ports without a buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
+
 report_design_area
 report_cell_usage > $report_dir/final_cells.rpt

@@ -157,13 +157,15 @@ proc neighbour_groups {cells} {
   return [lsearch -all -inline -not -exact $groups ""]
 }
 
-# The net between a port and its buffer is kept as it is: setup repair
-# rebuilt logic on mg_in_tvalid and left a gate on the port.
+# The buffers and the nets between them and their ports are kept as they
+# are: setup repair rebuilt logic on mg_in_tvalid and left a gate on the
+# port, and with the net kept it still took the buffer of dp_s2n_in[29] out.
 set port_buffers 0
 set joined 0
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]]} { continue }
   incr port_buffers
+  $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
