@@ -51,7 +51,7 @@ EQUIV_DIR = build/equiv
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 # What CI runs, in order; included makefiles may add their own checks.
-CI_STEPS = model-test bench synth flow early equiv floorplan-check floorplan-check-bad
+CI_STEPS = model-test bench synth flow layout-check layout-check-bad early equiv floorplan-check floorplan-check-bad
 
 # Stage scripts read these.
 export TOP THREADS FLOW_HOME PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST LEF_TECH LEF_CELLS LEF_MACROS
@@ -147,6 +147,15 @@ endif
 
 # CI
 # Each step runs on its own, so one failure does not hide the others.
+# routed layout against signoff/pending: slack, router markers, limits
+layout-check: $(FLOW_FINAL)
+	python3 flow/check_layout.py $(PNR_DIR)/reports signoff/pending
+
+# the same check must fail on a layout with a miss that the list lacks
+layout-check-bad:
+	@if python3 flow/check_layout.py tests/cases/layout_bad signoff/pending; then \
+	  echo "the layout check passed the bad case"; exit 1; fi
+
 # reference model against its vectors and rules
 model-test:
 	python3 -m pytest -q tests/test_model.py
