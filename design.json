@@ -85,7 +85,8 @@
       "+test=resets",
       "+test=passthrough",
       "+test=ordering",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=deepqueues"
     ]
   },
   "spec": "doc/specification.rst",
