@@ -27,7 +27,7 @@ First review
      - One read-check-write pipeline for all context macros, reads on even
        cycles and writes three cycles later on odd cycles, with forwarding
        from the write stage into the read-data register and the check stage.
-     - Murphi pipeline model; bench run ``same_session`` (back-to-back
+     - Murphi pipeline model; bench run ``samesession`` (back-to-back
        minimum wraps of one session and of alternating sessions, no number
        repeats).
    * - DR-2
@@ -46,7 +46,7 @@ First review
      - high
      - In-flight (key-in-use) table from header check to verdict;
        configuration writes to that session wait.
-     - Bench run ``key_update``.
+     - Bench run ``keyupdate``.
    * - DR-4
      - State word without write mask: a configuration write and a commit of
        one session interleave and one update is lost.
@@ -135,7 +135,7 @@ Second review
      - A receive entry stays in the in-flight table until its verdict, and
        configuration writes to the session's key, salt, state or window wait
        for it.
-     - Murphi message model; bench run ``key_update`` (reopen a session while
+     - Murphi message model; bench run ``keyupdate`` (reopen a session while
        a long record of it is in a lane).
    * - R2-2
      - Short records on other lanes overtake a long one without limit, so the
@@ -174,3 +174,36 @@ Second review
      - The largest payload is 992 bytes, so a wrapped record is 64 words and
        two fit in the ring.
      - Bench run ``workload`` with 992-byte wraps.
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - Nothing ordered a dropped record's abort against its lane's done: a
+       message too long at EOM had already sent its real tag word to the
+       lane, the tag matched and the commit came before the abort, so the
+       plaintext of a dropped message was released.
+     - high
+     - The receive side passes the tag word only when it is exactly the last
+       word of the EOM packet, and raises the abort before any filler word.
+       A dropped record's verdict is discard whatever its tag.
+     - Murphi message model; unit tests of the receive path and the control
+       unit (aborted record with a matching tag, then its genuine copy).
+   * - M-2
+     - A received record waiting for reassembly words gave way to wraps of
+       the same length for ever, since a wrap needs one word fewer; the
+       message then waited for over 16,000 cycles (found by a bench probe).
+     - medium
+     - A request gives way only while no lane's hold ring of its own
+       direction has room, and otherwise keeps its place.
+     - Dispatcher unit test with equal lengths; bench run ``workload`` at the
+       reset value of TIMEOUT.
