@@ -132,6 +132,14 @@ foreach {port value} $case_ports {
 }
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# a test pin that buffer_ports passed over gets its buffer by hand
+foreach {port value} $case_ports {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 foreach {port value} $case_ports {
   set_case_analysis $value [get_ports $port]
 }
