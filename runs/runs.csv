@@ -3,3 +3,7 @@ route-first,8de985d,place,-19.45,-343.15,,0,,106969,40600,netlist of 8f3cff0; id
 route-first,8de985d,cts,23.06,0,8.00,,,110703,40960,estimated wires; 3190 hold cells
 route-first,8de985d,grt,7.63,0,8.19,0,,114347,41173,global-route parasitics; 375 gcell edges over adjusted capacity; 6820 hold cells
 route-first,8de985d,route,14.13,0,8.14,,0,114347,41173,extracted; func at SS and FF; 383144 fillers aside
+route-second,a7f275c,place,28.62,0,,0,,105794,40899,netlist of 7d4ad6a; ideal clocks; 1906 port buffers; 379 gcell edges over adjusted capacity
+route-second,a7f275c,cts,21.17,0,7.52,,,110074,41321,estimated wires; 3300 hold cells
+route-second,a7f275c,grt,30.75,0,8.25,0,,113763,41579,global-route parasitics; 499 gcell edges over adjusted capacity; 6755 hold cells; port paths padded to 20 ps
+route-second,a7f275c,route,33.66,0,7.87,,0,113763,41579,extracted; func at SS and FF; 393974 fillers aside
