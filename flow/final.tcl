@@ -37,5 +37,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "ports without a buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
 
+# supply pins on no net
+set unpowered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unpowered }
+  }
+}
+puts "supply pins on no net: $unpowered"
+
 report_design_area
 report_cell_usage > $report_dir/final_cells.rpt

@@ -168,6 +168,8 @@ proc neighbour_groups {cells} {
 # The buffers and the nets between them and their ports are kept as they
 # are: setup repair rebuilt logic on mg_in_tvalid and left a gate on the
 # port, and with the net kept it still took the buffer of dp_s2n_in[29] out.
+# The supply nets stay free, since global_connect can't join a cell to a
+# kept net and left the fillers and the SRAM clock buffers unpowered.
 set port_buffers 0
 set joined 0
 foreach inst [$block getInsts] {
@@ -176,7 +178,8 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} { continue }
+    if {[llength [$net getBTerms]]} { $net setDoNotTouch 1 }
   }
   set near [neighbours $inst]
   set groups [neighbour_groups $near]
