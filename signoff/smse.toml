@@ -51,6 +51,15 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
 
+# The management input slice keeps only byte 15 of tkeep: the length field gives every other
+# byte, and a last beat without byte 15 ends a frame inside its descriptor.
+[[allow]]
+what = "unread_input"
+names = ["mg_in_tkeep[0]", "mg_in_tkeep[1]", "mg_in_tkeep[2]", "mg_in_tkeep[3]", "mg_in_tkeep[4]",
+         "mg_in_tkeep[5]", "mg_in_tkeep[6]", "mg_in_tkeep[7]", "mg_in_tkeep[8]", "mg_in_tkeep[9]",
+         "mg_in_tkeep[10]", "mg_in_tkeep[11]", "mg_in_tkeep[12]", "mg_in_tkeep[13]", "mg_in_tkeep[14]"]
+reason = "the management input reads only tkeep byte 15; frame lengths come from the descriptor's length field"
+
 # kit macros; the bench models stand in for the platform's
 [[macro]]
 name = "fakeram_256x64"
