@@ -147,6 +147,13 @@ whole sign-off of this layout is recorded in the first sign-off record.
 What remains
 ------------
 
+The fillers and the 30 SRAM clock buffers of this layout have their supply
+pins on no net, which the flow's own checks did not look for and the whole
+sign-off found (788,008 pins). Placement had kept every net of a port
+buffer from repair, VDD and VSS among them, and global_connect can't join a
+cell to a kept net. The flow now keeps only the signal nets, and the final
+step counts bare supply pins. The layout has not been rebuilt since.
+
 test_mode still meets an inverter directly on the final layout. Port
 buffering did put a buffer on it, and a later placement step took that out
 even though it was kept from repair; the cause was not found. Sign-off does
