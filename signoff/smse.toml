@@ -88,10 +88,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_dp_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, so in shift the reset pins reach the flops directly"
-
-# The descriptor's length field gives every byte of a management frame, so only
-# tkeep bit 15 of beat 0 is read, to find a frame that ends inside its descriptor.
-[[allow]]
-what = "unread_input"
-names = ["mg_in_tkeep[0]", "mg_in_tkeep[1]", "mg_in_tkeep[2]", "mg_in_tkeep[3]", "mg_in_tkeep[4]", "mg_in_tkeep[5]", "mg_in_tkeep[6]", "mg_in_tkeep[7]", "mg_in_tkeep[8]", "mg_in_tkeep[9]", "mg_in_tkeep[10]", "mg_in_tkeep[11]", "mg_in_tkeep[12]", "mg_in_tkeep[13]", "mg_in_tkeep[14]"]
-reason = "the descriptor's length field gives the frame's bytes; tkeep bit 15 alone marks a frame that ends inside its descriptor"
