@@ -99,6 +99,11 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_FINAL ?=
 -include flow/stages.mk
 
+# the project's own sign-off checks: gate-level simulations and the targets that sign-off
+# does not measure
+-include tb/gate/gate.mk
+-include flow/checks.mk
+
 ifeq ($(wildcard flow/stages.mk),)
 floorplan place cts route final:
 	@echo "flow/stages.mk is not in this checkout, so the layout stages can't run"; exit 1
@@ -132,7 +137,16 @@ early: $(EARLY_DATABASE)
 # The project's own checks add their targets to OWN_CHECKS.
 OWN_CHECKS ?=
 
-signoff: signoff-run $(OWN_CHECKS)
+# Each part runs on its own, so a sign-off failure does not hide the checks after it.
+signoff:
+	@passed=0; failed=0; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff-run: $(SYNTH_NETLIST) $(FLOW_FINAL)
 	signoff run $(SIGNOFF_CONFIG)
