@@ -27,6 +27,15 @@ define simulate
 	$(SIM) -f $(1) --top $(2) $(3)
 endef
 
+# gate-level simulation with the kit's cell models, from X and without timing:
+# $(call gate_simulate,TOP,SOURCES,DEFINES,INCLUDE_DIRS,PLUSARGS,LOG)
+# A run over GATE_TIMEOUT seconds is stopped and fails.
+define gate_simulate
+	timeout $(GATE_TIMEOUT) $(SIM) --top $(1) --timescale 1ns/1ps -nospecify --threads $(GATE_THREADS) \
+	  $(addprefix -v ,$(GATE_CELLS)) $(GATE_MACROS) $(addprefix +define+,$(3)) $(addprefix -I,$(4)) $(2) $(5) \
+	  > $(6) 2>&1
+endef
+
 # equivalence of $(EQUIV_NETLIST) with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down. The scan outputs are taken off both sides and scan_en
