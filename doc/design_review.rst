@@ -207,3 +207,34 @@ Found by the protocol models
        direction has room, and otherwise keeps its place.
      - Dispatcher unit test with equal lengths; bench run ``workload`` at the
        reset value of TIMEOUT.
+
+Found by the gate-level scan simulation
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The test controller's flop was swapped for a scan flop and stitched
+       into core chain 23. It opens the scan enable of every core flop, so
+       the first shift moved unknown or zero into it and the core chains
+       stopped shifting.
+     - high
+     - The scan swap leaves the test controller out, as it does the reset
+       synchronizers.
+     - ``make scan-sim`` (flush of every chain).
+   * - S-2
+     - After keys were loaded and a record was in flight, raising
+       ``test_mode`` and shifting out every chain showed key words 4 to 7 of
+       the last key write in the configuration data register of ``mg_in``,
+       and the 96-bit salt of the wrap in flight in the context pipeline's
+       salt register (DR-6).
+     - high
+     - The test-entry clear also empties those two registers.
+     - ``make scan-sim`` (secure test entry).

@@ -387,10 +387,16 @@ Test mode
 directly. It also forces the key and salt read data to zero. When
 ``test_mode`` rises, every register that holds key material (key bus, lane key
 and shadow registers, ChaCha20 state and key stream, Poly1305 r, s and
-accumulator) is cleared on the next ``clk_core`` edge, and the internal scan
-enable stays 0 until that clear has run. So nothing shifted out of a chain
-holds a key or a state word. The flops of the test controller are not on a
-chain.
+accumulator, the salt register of the context pipeline and the configuration
+data register of ``mg_in``) is cleared on the next ``clk_core`` edge, and the
+internal scan enable stays 0 until that clear has run. So nothing shifted out
+of a chain holds a key, a salt or a state word. The flops of the test
+controller are not on a chain.
+
+A record or configuration write in flight when ``test_mode`` rises runs on
+with cleared key material, so its output and any context it writes back are
+not defined. After test mode, ``rst_core_n`` must be asserted and the keys and
+salts loaded again before records are sent.
 
 Pass-through
 ------------

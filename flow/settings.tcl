@@ -226,7 +226,11 @@ set scan_map {
   DFFHQNx2 SDFHx2
   DFFHQNx3 SDFHx3
 }
-set scan_exclude {(^|[./])u_(core|dp|west|east)_reset[./]}
+
+# Reset synchronizers and the test controller stay off the chains. The
+# controller's flop opens the core scan enable, so a value shifted into it
+# would stop the shift and fire the key clear again.
+set scan_exclude {(^|[./])(u_(core|dp|west|east)_reset|u_test)[./]}
 
 # Core flops shift only on the test controller's enable, which opens after
 # the key registers are cleared on test entry. Synthesis may rename that net,

@@ -272,6 +272,7 @@ module smse
     .rst               (rst_mg),
     .port_rst          (rst_east),
     .busy              (busy),
+    .key_clear         (key_clear),
     .mg_in_tdata       (mg_in_tdata),
     .mg_in_tkeep       (mg_in_tkeep),
     .mg_in_tlast       (mg_in_tlast),

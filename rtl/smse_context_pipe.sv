@@ -14,6 +14,7 @@ module smse_context_pipe
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       key_clear,
 
   output logic                       busy,
   output logic                       write_cycle,
@@ -438,17 +439,25 @@ module smse_context_pipe
   // registers to the macros, so those keep their reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      salt_q <= 192'd0;
       state_q <= 64'd0;
+    end else if (write_cycle && op_a.valid) begin
+      if (reads[GROUP_STATE]) begin
+        state_q <= (forward && writes[GROUP_STATE]) ? state_wdata : state_rdata;
+      end
+    end
+  end
+
+  // The salts are secret like the keys, so the test-entry clear empties this
+  // register as well.
+  always_ff @(posedge clk) begin
+    if (rst || key_clear) begin
+      salt_q <= 192'd0;
     end else if (write_cycle && op_a.valid) begin
       if (reads[GROUP_RX_SALT]) begin
         salt_q <= rx_salt_rdata;
       end
       if (reads[GROUP_TX_SALT]) begin
         salt_q <= tx_salt_rdata;
-      end
-      if (reads[GROUP_STATE]) begin
-        state_q <= (forward && writes[GROUP_STATE]) ? state_wdata : state_rdata;
       end
     end
   end

@@ -157,6 +157,7 @@ module smse_control
   smse_context_pipe u_context (
     .clk                   (clk),
     .rst                   (rst),
+    .key_clear             (key_clear),
     .busy                  (busy),
     .write_cycle           (write_cycle),
     .commit_valid          (commit_valid),

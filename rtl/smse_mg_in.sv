@@ -14,6 +14,7 @@ module smse_mg_in
   input  logic         rst,
   input  logic         port_rst,
   input  logic         busy,
+  input  logic         key_clear,
 
   // mg_in port
   input  logic [127:0] mg_in_tdata,
@@ -386,8 +387,12 @@ module smse_mg_in
   end
 
   // configuration data, first two beats
+  // A key write leaves its upper half here until the next key write, so the
+  // test-entry clear empties the register too.
   always_ff @(posedge clk) begin
-    if ((state == STATE_CFG_DATA) && beat_take) begin
+    if (key_clear) begin
+      cfg_data <= 256'd0;
+    end else if ((state == STATE_CFG_DATA) && beat_take) begin
       if (beat_count == 12'd0) begin
         cfg_data[127:0] <= beat_data;
       end
