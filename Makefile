@@ -129,7 +129,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 EARLY_DATABASE = $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_NETLIST))
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
