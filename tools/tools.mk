@@ -22,6 +22,11 @@ define pnr_stage
 	$(PNR) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 endef
 
+# a layout script of another folder: $(call pnr_script,PATH), logged to $(PNR_DIR)/NAME.log
+define pnr_script
+	$(PNR) -log $(PNR_DIR)/$(basename $(notdir $(1))).log $(1)
+endef
+
 # simulation: $(call simulate,FILE_LIST,TOP,WORDS)
 define simulate
 	$(SIM) -f $(1) --top $(2) $(3)
