@@ -159,6 +159,9 @@ model:
 	@echo "model/model.mk is not in this checkout"; exit 1
 endif
 
+# ECOs: patched copies of the tree, their checks and their synthesis
+-include eco/eco.mk
+
 # CI
 # Each step runs on its own, so one failure does not hide the others.
 # routed layout against signoff/pending: slack, router markers, limits
