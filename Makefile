@@ -104,6 +104,9 @@ FLOW_FINAL ?=
 -include tb/gate/gate.mk
 -include flow/checks.mk
 
+# ECO layouts on the routed database
+-include eco/pnr.mk
+
 ifeq ($(wildcard flow/stages.mk),)
 floorplan place cts route final:
 	@echo "flow/stages.mk is not in this checkout, so the layout stages can't run"; exit 1
