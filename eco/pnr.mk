@@ -1,0 +1,89 @@
+# ECO layouts on the routed database, included by the top Makefile
+#
+# ECO 1 is applied to the base layout (PNR_DIR) and ECO 2 to ECO 1's layout.
+# Each ECO has its patched RTL in build/ECO-pnr/src and that RTL's synthesis in
+# build/ECO-pnr/synth, which give the new registers their names and the
+# equivalence check its reference. The layout goes to build/ECO/pnr, laid out
+# as the base's final stage lays out PNR_DIR.
+
+ECO_PNR_TREE = rtl tb model tests doc constraints signoff tools design.json
+ECO_PNR_PATCHES_eco1 = eco/eco1.patch
+ECO_PNR_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
+ECO_PNR_BASE_eco1 = $(PNR_DIR)
+ECO_PNR_BASE_eco2 = build/eco1/pnr
+ECO_PNR_SCRIPTS = eco/edit.tcl eco/layout.tcl flow/settings.tcl flow/timing.tcl flow/clock_report.tcl
+
+.PHONY: eco1-pnr eco2-pnr eco1-equiv eco2-equiv eco1-scan-sim eco2-scan-sim eco-disturbance eco-disturbance-bad
+
+define eco_pnr_rules
+$(1)-pnr: build/$(1)/pnr/final.def build/$(1)/pnr/final.gds
+
+# patched copy of the tree and its synthesis
+build/$(1)-pnr/synth/smse.v: private SYNTH_DIR = build/$(1)-pnr/synth
+build/$(1)-pnr/synth/smse.v: private FUNC_SDC = build/$(1)-pnr/src/constraints/smse_func.sdc
+build/$(1)-pnr/synth/smse.v: $(ECO_PNR_PATCHES_$(1)) design.json $(RTL) $(FUNC_SDC) tools/synth.tcl
+	rm -rf build/$(1)-pnr/src build/$(1)-pnr/synth
+	mkdir -p build/$(1)-pnr/src build/$(1)-pnr/synth
+	cp -r $(ECO_PNR_TREE) build/$(1)-pnr/src/
+	for patch in $(ECO_PNR_PATCHES_$(1)); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d build/$(1)-pnr/src < $$$$patch || exit 1; \
+	done
+	$(PYTHON) -c 'import json; print("\n".join("build/$(1)-pnr/src/" + name for name in json.load(open("build/$(1)-pnr/src/design.json"))["files"]))' \
+	  > build/$(1)-pnr/synth/files.f
+	$$(synthesize)
+
+# layout, timing in both modes at SS and FF, GDS
+build/$(1)/pnr/final.def: private PNR_DIR = build/$(1)/pnr
+build/$(1)/pnr/final.def: private VIEWS_DIR = build/$(1)/views
+build/$(1)/pnr/final.def: $(ECO_PNR_BASE_$(1))/final.def eco/$(1).tcl $(ECO_PNR_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) \
+    build/$(1)-pnr/synth/smse.v
+	mkdir -p build/$(1)/pnr/reports build/$(1)/views
+	ECO_BASE=$(ECO_PNR_BASE_$(1))/final.odb $$(call pnr_script,eco/$(1).tcl)
+	TIMING_MODE=func $$(call pnr_stage,timing)
+	mv build/$(1)/pnr/timing.log build/$(1)/pnr/timing_func.log
+	TIMING_MODE=shift $$(call pnr_stage,timing)
+	mv build/$(1)/pnr/timing.log build/$(1)/pnr/timing_shift.log
+	cat build/$(1)/pnr/reports/final_timing_func.rpt build/$(1)/pnr/reports/final_timing_shift.rpt
+
+build/$(1)/pnr/final.gds: build/$(1)/pnr/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $$< $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --cells $(GDS_CELLS) --empty 'fakeram_.*'
+
+# the routed netlist against the patched RTL, scan enable held at 0
+$(1)-equiv: private EQUIV_NETLIST = build/$(1)/pnr/final.v
+$(1)-equiv: private SYNTH_DIR = build/$(1)-pnr/synth
+$(1)-equiv: private EQUIV_DIR = build/$(1)-pnr/equiv
+$(1)-equiv: build/$(1)/pnr/final.def build/$(1)-pnr/synth/smse.v
+	$$(equivalence)
+
+# scan shift through every chain of the ECO's netlist
+$(1)-scan-sim: build/$(1)/pnr/final.def
+	$(MAKE) --no-print-directory scan-sim PNR_DIR=build/$(1)/pnr GATE_DIR=build/$(1)/gate
+endef
+
+$(foreach eco,eco1 eco2,$(eval $(call eco_pnr_rules,$(eco))))
+
+# Cells added, removed, resized and moved, nets rerouted, timing before and
+# after and the die and macros, for each ECO against the layout below it
+ECO_PNR_DISTURBANCE = $(PYTHON) eco/disturbance.py --limit 400
+
+eco-disturbance: build/eco1/pnr/final.def build/eco2/pnr/final.def
+	$(ECO_PNR_DISTURBANCE) --name "ECO 1" $(PNR_DIR) build/eco1/pnr > build/eco1/disturbance.txt; \
+	  first=$$?; cat build/eco1/disturbance.txt; \
+	  $(ECO_PNR_DISTURBANCE) --name "ECO 2" build/eco1/pnr build/eco2/pnr > build/eco2/disturbance.txt; \
+	  second=$$?; cat build/eco2/disturbance.txt; \
+	  test $$first -eq 0 -a $$second -eq 0
+
+# Bad case: ECO 1 with one macro shifted, against a limit of ten cells, must
+# fail for both.
+eco-disturbance-bad: build/eco1/pnr/final.def
+	rm -rf build/eco1/bad
+	mkdir -p build/eco1/bad
+	cp -r build/eco1/pnr/reports build/eco1/bad/
+	sed -E '0,/^( *- \S+ fakeram_\S+ .*\+ [A-Z]+ \( )([0-9]+)/s//\1999\2/' build/eco1/pnr/final.def > build/eco1/bad/final.def
+	@if $(PYTHON) eco/disturbance.py --limit 10 --name "ECO 1, macro shifted" $(PNR_DIR) build/eco1/bad \
+	    > build/eco1/bad/disturbance.txt; then \
+	  echo "the disturbance check passed the bad case"; exit 1; fi
+	@grep "^DISTURBANCE FAIL" build/eco1/bad/disturbance.txt
+	@grep -q "more than 10" build/eco1/bad/disturbance.txt && grep -q "macros changed" build/eco1/bad/disturbance.txt || \
+	  { echo "the disturbance check failed the bad case, but not for both reasons"; exit 1; }
