@@ -231,7 +231,24 @@ proc copy_function {net replace} {
 # flop. Its data input is connected later, once its cone is built.
 set eco_flops {}
 
+# Instance names of the registers that synthesis of the changed RTL made,
+# which the new flops must carry for the equivalence check to pair them.
+set synthesized_registers [dict create]
+set register_file [env_or ECO_REGISTERS ""]
+if {$register_file ne ""} {
+  set file [open $register_file]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || $line eq ""} { continue }
+    dict set synthesized_registers [lindex [split $line \t] 2] 1
+  }
+  close $file
+}
+
 proc add_flop {name neighbour {master SDFHx1_ASAP7_75t_R}} {
+  set plain [string map {\\ ""} $name]
+  if {[dict size $::synthesized_registers] && ![dict exists $::synthesized_registers $plain]} {
+    error "synthesis of the changed RTL has no register $plain"
+  }
   set inst [add_cell $master $name]
   foreach pin {CLK SE SI} {
     connect [$inst findITerm $pin] [pin_net $neighbour $pin]
@@ -243,7 +260,7 @@ proc add_flop {name neighbour {master SDFHx1_ASAP7_75t_R}} {
   if {$group ne "NULL"} { $group addInst $inst }
   dict set ::placed_beside $name $neighbour
   lappend ::eco_flops [list $inst $neighbour]
-  regsub {\$_[A-Z0-9_]+$} [string map {\\ ""} $name] "" register_name
+  regsub {\$_[A-Z0-9_]+$} $plain "" register_name
   dict set ::register_inst $register_name $inst
   return $inst
 }

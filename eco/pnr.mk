@@ -38,7 +38,8 @@ build/$(1)/pnr/final.def: private VIEWS_DIR = build/$(1)/views
 build/$(1)/pnr/final.def: $(ECO_PNR_BASE_$(1))/final.def eco/$(1).tcl $(ECO_PNR_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) \
     build/$(1)-pnr/synth/smse.v
 	mkdir -p build/$(1)/pnr/reports build/$(1)/views
-	ECO_BASE=$(ECO_PNR_BASE_$(1))/final.odb $$(call pnr_script,eco/$(1).tcl)
+	ECO_BASE=$(ECO_PNR_BASE_$(1))/final.odb ECO_REGISTERS=build/$(1)-pnr/synth/registers.tsv \
+	  $$(call pnr_script,eco/$(1).tcl)
 	TIMING_MODE=func $$(call pnr_stage,timing)
 	mv build/$(1)/pnr/timing.log build/$(1)/pnr/timing_func.log
 	TIMING_MODE=shift $$(call pnr_stage,timing)
