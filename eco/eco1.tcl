@@ -11,6 +11,9 @@ read_corner_libraries
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 foreach {layer resistance} $top_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
 }
