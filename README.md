@@ -8,51 +8,59 @@ host-DMA to flash back-end buses pass north to south through two register
 stages each way. It is one flat ASAP7 block at 1.1 GHz with two AEAD lanes and
 30 SRAM macros.
 
-![routed layout](runs/route-second.png)
+![routed layout](runs/route-third.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 the ports, formats and rules (`interface.rst`), the units
-(`microarchitecture.rst`), the integration notes (`integration.rst`) and the
-design review (`design_review.rst`).
+(`microarchitecture.rst`), the integration notes (`integration.rst`), the
+design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow to
-GDS exist at full size, and the RTL is not frozen yet. The first whole
-sign-off run (on the layout of flow commit 9b237d1) failed the supply-pin
-check of the grid, so the drop could not be computed; the flow was mended in
-6dfc1a3 and the whole run has not been repeated. Its DRC, clock, gate
-simulation and mutant checks had not ended when these figures were taken.
-The two ECOs have not been started. Open items stand in `signoff/pending`.
+The base design is **signed off**: the whole sign-off run on the layout of
+the frozen RTL gave `SIGNOFF PASS smse` (28 checks passed, run record
+`runs/signoff-third.rst`), and the project's own checks pass on the same
+layout. The two ECOs are not signed off yet: their RTL, bench and model
+patches pass their checks on patched copies, and their scripts on the routed
+database are being written. Open items stand in `signoff/pending`.
+
+The RTL is frozen at commit c76dfaa. The outline that 56% of the free rows
+gives for it is 280.260 x 210.870 um, a die area of 59,098.4 um2
+(`flow/outline.toml`, `runs/rtl-freeze.rst`). Later changes of function are
+ECOs in `eco/`.
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
 macros in place of the 34 that four lanes need (see the specification's size
 section).
 
-Figures come from the RTL of commit 7d4ad6a and the flow of commit 9b237d1
-(run record `runs/route-second.rst`, sign-off output `build/signoff/route2`
-and the first whole run), the bench figures from commit 76a3197, and coverage
-and mutants from commit 2ec163a.
+The figures below come from the layout of RTL commit c76dfaa built by the
+flow of commit b305e76 (sign-off output `build/signoff/full3`, recorded in
+`runs/signoff.csv`), and the own checks from the same layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +47.1 ps worst slack (func and shift) | sign-off `slack`, route2 |
-| clk_dp setup | 1000 ps | met, inside the figure above | sign-off `slack`, route2 |
-| hold at FF, 8 ps uncertainty | 0 ps | +7.8 ps | sign-off `slack`, route2 |
-| port budgets (410, 365, 500 ps) | from the mean clock arrival | met | sign-off `slack`, `sdc` |
-| slew, capacitance, fanout | Liberty limits | no violator, every switching port buffered | sign-off `electrical`, route2 |
-| SLVT cells | at most 35% | 16.6% of 113,733 (14.7% at synthesis) | count of the final netlist, route-second |
-| static IR drop per rail | at most 3% | 1.35% VDD, 1.50% VSS (grid-only estimate); sign-off `ir` open | `runs/floorplan-ir.rst` |
-| throughput `block_cycles` | at most 41.0 | 41.00 | bench run `workload` |
-| utilization at start of placement | 56% | 55.9% | `runs/place-lanes2.rst` |
-| standard cells | about 80,000 (estimate) | 94,280 synthesized, 113,763 routed | `make synth`, route-second |
-| router DRC, overflow | none | 0 markers, no overflow | route-second |
-| LVS, equivalence, RTL match | pass | pass | first whole run |
-| DRC (KLayout deck) | no marker beyond a stock block's | not finished | first whole run |
+| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +27.7 ps worst slack (func; shift +7.52 ns) | sign-off `slack` |
+| clk_dp setup | 1000 ps | met, inside the figure above | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | 0 ps | +7.5 ps (+13.7 ps at SS) | sign-off `slack` |
+| port budgets (410, 365, 500 ps) | from the mean clock arrival | met | sign-off `slack`, `sdc`, `clocks` |
+| slew, capacitance, fanout | Liberty limits | no violator (worst slew 289 of 320 ps), every switching port buffered | sign-off `electrical` |
+| SLVT cells | at most 35% | 11.55% of 122,229 routed cells (11.6% at synthesis) | `make target-check` |
+| static IR drop per rail | at most 3% | 1.92% VDD, 1.35% VSS | sign-off `ir` |
+| throughput `block_cycles` | at most 41.0 | 41.00 | sign-off `goals`, bench run `workload` |
+| utilization at start of placement | 56% | 55.91% | `make target-check` |
+| outline | about 4:3 wide | 280.260 x 210.870 um, height over width 0.752 | `make target-check` |
+| standard cells | about 80,000 (estimate) | 98,922 synthesized, 122,229 routed | sign-off `size`, `runs/runs.csv` |
+| router DRC, overflow | none | 0 markers, no overflow | flow run route-third |
+| DRC (KLayout deck) | no class of error beyond a stock block's | pass (128 of 638 windows) | sign-off `drc` |
+| LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
+| gate-level simulation | pass | pass | sign-off `gatesim` |
+| scan shift through every chain, secure test entry | pass | pass, 43 chains | `make scan-sim` |
+| four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| ECO 1 and ECO 2 | both signed off | not started | |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| power | (reported) | 238.9 mW on the workload at TT | sign-off `power` |
+| ECO 1 and ECO 2 | both signed off | patches pass bench and mutants; layout scripts open | `doc/eco.rst` |
 
 ## Building
 
@@ -64,11 +72,11 @@ step. All build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: reference model tests, bench with mutants, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case |
+| `make test` | what CI runs: reference model tests, bench with mutants and coverage, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case |
 | `make synth` | synthesis at SS into `build/synth/` |
 | `make final` | the flow through detailed routing, fill, the final netlist and GDS into `build/pnr/` |
 | `make views` | the hand-off views: abstract LEF, Liberty per corner, netlist, SPEF, SDC by mode |
-| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout |
+| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`) and their bad cases |
 | `make model` | the two Murphi models (outside CI; needs `rumur`) |
 
 The constraints are in `constraints/` (one SDC per mode), the layout stages in
