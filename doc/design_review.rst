@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
 plan added cases R2-1 to R2-6. Each row gives the failing case, its severity,
-the fix now in the specification, and the test or run that covers it. A row
-whose cover is not yet run says so.
+the fix now in the specification, and the test or run that covers it. The
+runs named are those of the third whole sign-off and the own checks on the
+same layout.
 
 First review
 ------------
@@ -70,7 +71,7 @@ First review
      - Key and salt read data forced to zero in test mode; key-holding
        registers cleared when ``test_mode`` rises, before the internal scan
        enable can rise.
-     - Gate-level scan shift simulation (not yet built).
+     - ``make scan-sim`` (secure test entry), which first found S-2.
    * - DR-7
      - ``tready`` from a flop with synchronous reset still reads 1 at the
        first edge of a reset, so a beat is taken while the logic is cleared.
@@ -93,13 +94,15 @@ First review
      - high
      - Each rail on its own 50 um bump grid offset by 25 um, pad footprints
        as feed points, wide M8 and M9 straps under every bump row.
-     - Grid-only drop estimate at the first floorplan; sign-off ``ir``.
+     - Grid-only drop estimate at the first floorplan; sign-off ``ir``
+       (1.92% and 1.35% in the third whole run).
    * - DR-10
      - A Poly1305 cycle with array, fold and carry-propagate add is about
        880 ps, and four arrays in SLVT break the 35% cap.
      - high
      - Seven cycles a block, each step in its own cycle, LVT and RVT only.
-     - Placed timing at SS in the trial netlist run; SLVT count.
+     - Placed timing at SS in the trial netlist run; sign-off ``slack``;
+       SLVT share in ``make target-check`` (11.6% of the routed cells).
    * - DR-11
      - With block 0 left out of the count, 1,024-byte records give 43.6
        cycles a payload block against 41.0.
@@ -113,7 +116,8 @@ First review
      - medium
      - No change to the ceiling; the lane count sets the size near 80,000,
        and 3,000 cells are budgeted for macro input hold.
-     - Cell count at the first synthesis; hold at FF in the first full pass.
+     - Cell count at the first synthesis; sign-off ``size`` and ``slack``
+       (hold +7.5 ps at FF, 285 hold cells at the macro inputs).
 
 Second review
 -------------
