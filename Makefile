@@ -137,13 +137,15 @@ bench:
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
 
-# The project's own checks add their targets to OWN_CHECKS.
+# The project's own checks add their targets to OWN_CHECKS, and the ECO revisions their
+# sign-off runs to SIGNOFF_REVISIONS.
 OWN_CHECKS ?=
+SIGNOFF_REVISIONS ?=
 
 # Each part runs on its own, so a sign-off failure does not hide the checks after it.
 signoff:
 	@passed=0; failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in signoff-run $(SIGNOFF_REVISIONS) $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \

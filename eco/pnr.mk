@@ -88,3 +88,22 @@ eco-disturbance-bad: build/eco1/pnr/final.def
 	@grep "^DISTURBANCE FAIL" build/eco1/bad/disturbance.txt
 	@grep -q "more than 10" build/eco1/bad/disturbance.txt && grep -q "macros changed" build/eco1/bad/disturbance.txt || \
 	  { echo "the disturbance check failed the bad case, but not for both reasons"; exit 1; }
+
+# The ECO layouts against the pending list, as the base layout is held in CI
+define eco_check_rules
+$(1)-layout-check: build/$(1)/pnr/final.def
+	$(PYTHON) flow/check_layout.py build/$(1)/pnr/reports signoff/pending --name smse_$(1) --markers eco_drt_check.rpt
+
+# whole sign-off of the revision: patched copy, its synthesis, the ECO layout and GDS
+signoff-$(1): build/$(1)/pnr/final.gds
+	$(MAKE) --no-print-directory $(1)-synth
+	signoff run signoff/smse_$(1).toml
+endef
+
+$(foreach eco,eco1 eco2,$(eval $(call eco_check_rules,$(eco))))
+
+.PHONY: eco1-layout-check eco2-layout-check signoff-eco1 signoff-eco2
+
+CI_STEPS += eco1-bench eco2-bench eco1-layout-check eco2-layout-check eco1-equiv eco2-equiv eco-disturbance
+SIGNOFF_REVISIONS += signoff-eco1 signoff-eco2
+OWN_CHECKS += eco1-scan-sim eco2-scan-sim eco-disturbance eco-disturbance-bad

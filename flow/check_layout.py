@@ -4,6 +4,7 @@
 Each miss fails unless signoff/pending lists it under the key that sign-off
 gives the same item (smse:slack:setup/func/SS, smse:routing, smse:electrical).
 """
+import argparse
 import fnmatch
 import re
 import sys
@@ -31,8 +32,15 @@ def listed(item, keys):
 
 
 def main():
-    reports = Path(sys.argv[1])
-    pending = Path(sys.argv[2])
+    parser = argparse.ArgumentParser(description="routed layout against the pending list")
+    parser.add_argument("reports", type=Path)
+    parser.add_argument("pending", type=Path)
+    parser.add_argument("--name", default="smse", help="sign-off name of the level or revision")
+    parser.add_argument("--markers", default="drt_check.rpt", help="router marker report in the reports folder")
+    args = parser.parse_args()
+    reports = args.reports
+    pending = args.pending
+    name = args.name
     keys = pending_keys(pending)
     misses = []
     problems = []
@@ -59,12 +67,12 @@ def main():
                     problems.append(f"no {kind} slack for {mode} {corner}: {value}")
                     continue
                 if slack < 0:
-                    misses.append((f"smse:slack:{kind}/{mode}/{corner}", f"{slack:.1f} ps"))
+                    misses.append((f"{name}:slack:{kind}/{mode}/{corner}", f"{slack:.1f} ps"))
         if seen != set(CORNERS.values()):
             problems.append(f"{report} lacks a corner: {sorted(seen)}")
 
     # router markers
-    markers = reports / "drt_check.rpt"
+    markers = reports / args.markers
     if not markers.exists():
         problems.append(f"missing {markers}")
     else:
@@ -72,7 +80,7 @@ def main():
         if markers.read_text().strip() and count == 0:
             count = 1
         if count:
-            misses.append(("smse:routing", f"{count} router markers"))
+            misses.append((f"{name}:routing", f"{count} router markers"))
 
     # slew, capacitance and fanout
     for mode in ("func", "shift"):
@@ -80,7 +88,7 @@ def main():
         if not limits.exists():
             problems.append(f"missing {limits}")
         elif limits.read_text().strip():
-            misses.append(("smse:electrical", f"limit violators in {mode}"))
+            misses.append((f"{name}:electrical", f"limit violators in {mode}"))
 
     failed = len(problems)
     for item, figure in misses:
