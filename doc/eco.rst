@@ -188,9 +188,9 @@ and at most 400 cells added or moved. Their ``[frozen]`` table compares the
 ECO's final layout with the one below it (the base's routed database for ECO
 1, ECO 1's for ECO 2) and keeps placement, the clock tree, pins, pin order and
 outline, which holds the macros and the pass-through flops where they are.
-Only the new flops are excepted. The layout files that they name under
-``build/eco1/pnr`` and ``build/eco2/pnr`` are written by the physical ECO
-script, which adds to the exceptions the cells it moves or removes.
+The new flops are excepted, and for ECO 1 the nine gates that its script
+removes. The layout files that they name under ``build/eco1/pnr`` and
+``build/eco2/pnr`` are written by the ECO scripts (see Layout).
 
 These were run on the patched copies:
 
@@ -221,6 +221,48 @@ changes the generation on a window reject. The pipeline model's new variant,
 a state write that does not read, fails as it must, and a patch with one
 changed context line stops ``eco1-src``.
 
-Not run yet: the physical ECOs, so nothing of the layout, equivalence,
-timing, power or the frozen check, and the gate-level simulation of the ECO
-netlists. Every new branch of the ECO RTL is covered.
+Every new branch of the ECO RTL is covered.
+
+Layout
+------
+
+No tool computes a functional patch, so each ECO's netlist change is written
+by hand in ``eco/eco1.tcl`` and ``eco/eco2.tcl``, on anchors that keep their
+names through synthesis and layout: register outputs, the D pins of changed
+registers, and macro pins. The old function at a changed D pin or macro pin is
+kept and the new term is added there, rather than copying cones. Each new flop
+takes the name that synthesis of the patched RTL gives it (the script stops
+otherwise, since equivalence pairs registers by name), is a scan flop on the
+clock leaf and scan enable of its neighbour, and enters that neighbour's chain
+just ahead of it.
+
+``eco/layout.tcl`` then removes the fillers, places the new cells beside the
+cells they serve with every base cell locked, lets repair size and buffer only
+the ECO's own cells and touched nets, reroutes the touched nets incrementally,
+and fills again. ECO 1 starts from the base's routed database and ECO 2 from
+ECO 1's.
+
+================================  ======================  ======================
+figure                            ECO 1 (against base)    ECO 2 (against ECO 1)
+================================  ======================  ======================
+cells added                       254 (45 of them by      38
+                                  repair)
+cells removed                     9, left without a load  0
+cells resized or moved            0                       0
+new flops                         16, on chains 17 to 19  2, on chains 15 and 18
+nets rerouted                     589                     80
+setup at SS, flow timing          +18.6 ps, unchanged     +18.6 ps, unchanged
+hold at FF, flow timing           +6.5 ps, unchanged      +6.5 ps, unchanged
+router markers                    0                       0
+die and macros                    unchanged               unchanged
+================================  ======================  ======================
+
+``eco/pnr.mk`` holds the targets: ``eco1-pnr`` and ``eco2-pnr`` build the
+patched copies, their synthesis and the ECO layouts with their GDS,
+``eco1-equiv`` and ``eco2-equiv`` prove the routed netlists equal to the
+patched RTL, ``eco1-scan-sim`` and ``eco2-scan-sim`` run the gate-level scan
+simulation on them, and ``eco-disturbance`` counts the cells added, removed,
+resized and moved against the layout below and fails over 400. Both
+equivalence proofs and both scan simulations passed, and the disturbance check
+fails, as it must, on a copy with a macro shifted. The whole sign-off of each
+revision is recorded in ``runs/``.
