@@ -20,9 +20,11 @@ design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 The base design is **signed off**: the whole sign-off run on the layout of
 the frozen RTL gave `SIGNOFF PASS smse` (28 checks passed, run record
 `runs/signoff-third.rst`), and the project's own checks pass on the same
-layout. The two ECOs are not signed off yet: their RTL, bench and model
-patches pass their checks on patched copies, and their scripts on the routed
-database are being written. Open items stand in `signoff/pending`.
+layout. ECO 1 (old key records rejected) is **signed off** on the routed
+database: `SIGNOFF PASS smse_eco1` with 254 cells added, 9 removed and none
+moved (`runs/eco1.rst`). ECO 2 (replay flag and mask bit) is laid out on ECO
+1's database, proved equal to its patched RTL and scan-simulated, and its
+whole sign-off has not ended. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit c76dfaa. The outline that 56% of the free rows
 gives for it is 280.260 x 210.870 um, a die area of 59,098.4 um2
@@ -60,7 +62,8 @@ flow of commit b305e76 (sign-off output `build/signoff/full3`, recorded in
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | power | (reported) | 238.9 mW on the workload at TT | sign-off `power` |
-| ECO 1 and ECO 2 | both signed off | patches pass bench and mutants; layout scripts open | `doc/eco.rst` |
+| ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 254 added, 9 removed, 0 moved; setup +27.7 ps, hold +7.5 ps, IR 1.92% and 1.35% | `runs/eco1.rst` |
+| ECO 2 | signed off, at most 400 cells added or moved | 38 added, 0 moved; equivalent to its RTL; sign-off not ended | `doc/eco.rst` |
 
 ## Building
 
