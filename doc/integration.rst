@@ -3,7 +3,11 @@ Integration notes
 
 These notes are for the chip team that places ``smse`` in the controller. The
 block is one flat level. Its hand-off views (GDS, LEF, Liberty, netlist,
-SPEF, SDC by mode) are built by ``make views``.
+SPEF, SDC by mode) are built by ``make views``. Two revisions follow the
+base as ECOs on its routed database, with the same outline, pins and clock
+tree (see the ECO document): their GDS, netlist and SPEF are built by ``make
+eco1-pnr`` and ``make eco2-pnr`` into ``build/eco1/pnr`` and
+``build/eco2/pnr``.
 
 Edges and pins
 --------------
@@ -57,7 +61,9 @@ scan chains:
 
 The test controller's own flops and the reset synchronizers are not on any
 chain. ``test_mode`` must be 0 in functional operation, and the chip should
-tie it low outside test.
+tie it low outside test. A record in flight when ``test_mode`` rises has an
+undefined result, so after test mode the chip must assert ``rst_core_n`` and
+firmware must load the keys and salts again.
 
 Power and bumps
 ---------------
