@@ -75,11 +75,14 @@ step. All build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: reference model tests, bench with mutants and coverage, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case |
+| `make test` | what CI runs: reference model tests, bench with mutants and coverage, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case, and for both ECOs the bench, the layout script, its layout gate, equivalence and the disturbance bound |
 | `make synth` | synthesis at SS into `build/synth/` |
 | `make final` | the flow through detailed routing, fill, the final netlist and GDS into `build/pnr/` |
 | `make views` | the hand-off views: abstract LEF, Liberty per corner, netlist, SPEF, SDC by mode |
-| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`) and their bad cases |
+| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of both ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`) and their bad cases |
+| `make eco1`, `make eco2` | an ECO's patched copy of the tree: model tests, control unit testbench, bench with mutants and coverage, synthesis and cell count |
+| `make eco1-pnr`, `make eco2-pnr` | an ECO's script on the routed database (ECO 2 on ECO 1's), with GDS and timing, into `build/eco1/pnr` or `build/eco2/pnr` |
+| `make eco1-equiv`, `make eco2-equiv`, `make eco-disturbance` | the ECO netlists against the patched RTL, and the cells each ECO adds, removes and moves |
 | `make model` | the two Murphi models (outside CI; needs `rumur`) |
 
 The constraints are in `constraints/` (one SDC per mode), the layout stages in
