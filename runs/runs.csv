@@ -11,3 +11,4 @@ signoff-second,6dfc1a3,signoff,47.11,0,7.75,0,0,,58369,whole sign-off; all desig
 route-third,c76dfaa,route,18.60,0,6.52,,0,122229,42235,netlist of c76dfaa (test-entry clears; test controller off the chains); 98922 synthesized cells; 8323 hold cells (5165 on scan links); die 280.26 x 210.87
 signoff-third,b305e76,signoff,27.68,0,7.46,0,0,122229,42235,SIGNOFF PASS (28 checks); RTL c76dfaa; IR 1.92/1.35 %; 238.9 mW
 eco1,18244c5,eco,27.67,0,7.46,0,0,122474,,SIGNOFF PASS smse_eco1 (29 checks); 254 cells added, 9 removed, 0 moved
+eco2,f943eba,eco,27.67,0,7.46,0,0,122512,,SIGNOFF PASS smse_eco2 (29 checks); 38 cells added, 0 moved, on ECO 1's database
