@@ -17,14 +17,17 @@ design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
 ## Status
 
-The base design is **signed off**: the whole sign-off run on the layout of
-the frozen RTL gave `SIGNOFF PASS smse` (28 checks passed, run record
-`runs/signoff-third.rst`), and the project's own checks pass on the same
-layout. ECO 1 (old key records rejected) is **signed off** on the routed
-database: `SIGNOFF PASS smse_eco1` with 254 cells added, 9 removed and none
-moved (`runs/eco1.rst`). ECO 2 (replay flag and mask bit) is laid out on ECO
-1's database, proved equal to its patched RTL and scan-simulated, and its
-whole sign-off has not ended. Open items stand in `signoff/pending`.
+The base design and both ECO revisions are **signed off**. The whole
+sign-off run on the layout of the frozen RTL gave `SIGNOFF PASS smse` (28
+checks, `runs/signoff-third.rst`). ECO 1 (old key records rejected) gave
+`SIGNOFF PASS smse_eco1` on the base's routed database with 254 cells added,
+9 removed and none moved (`runs/eco1.rst`), and ECO 2 (replay flag and mask
+bit) gave `SIGNOFF PASS smse_eco2` on ECO 1's database with 38 cells added
+and none moved (`runs/eco2.rst`). The project's own checks (targets, scan
+shift and four-state reset simulations, ECO disturbance, and their bad cases)
+pass on the same layouts. Each part was run on its own; `make signoff` in one
+piece from a clean checkout, which takes about four hours here, has not been
+run. `signoff/pending` is empty.
 
 The RTL is frozen at commit c76dfaa. The outline that 56% of the free rows
 gives for it is 280.260 x 210.870 um, a die area of 59,098.4 um2
@@ -38,7 +41,9 @@ section).
 
 The figures below come from the layout of RTL commit c76dfaa built by the
 flow of commit b305e76 (sign-off output `build/signoff/full3`, recorded in
-`runs/signoff.csv`), and the own checks from the same layout.
+`runs/signoff.csv`), and the own checks from the same layout. The ECO rows
+come from the sign-off runs at commits 18244c5 (ECO 1) and f943eba (ECO 2),
+also recorded in `runs/signoff.csv`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -63,7 +68,7 @@ flow of commit b305e76 (sign-off output `build/signoff/full3`, recorded in
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | power | (reported) | 238.9 mW on the workload at TT | sign-off `power` |
 | ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 254 added, 9 removed, 0 moved; setup +27.7 ps, hold +7.5 ps, IR 1.92% and 1.35% | `runs/eco1.rst` |
-| ECO 2 | signed off, at most 400 cells added or moved | 38 added, 0 moved; equivalent to its RTL; sign-off not ended | `doc/eco.rst` |
+| ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 38 added, 0 moved; setup +27.7 ps, hold +7.5 ps, IR 1.92% and 1.35% | `runs/eco2.rst` |
 
 ## Building
 
