@@ -34,6 +34,7 @@
     "rtl/smse_rx_slice.sv",
     "rtl/smse_sram_256x128.sv",
     "rtl/smse_sram_256x64.sv",
+    "rtl/smse_sync.sv",
     "rtl/smse_test_ctrl.sv",
     "rtl/smse_tx_out.sv",
     "rtl/smse.sv"

@@ -19,7 +19,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test mode off
 # Both pins are held low in functional operation. Scan shift is not timed in this mode.
 set_case_analysis 0 [get_ports scan_en]
-# The reset bypass and the forced-zero key reads of test mode are not timed in this mode.
+# The reset bypass of test mode is not timed in this mode. The test controller
+# synchronizes test_mode, so its key clear and core hold are timed here too.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads

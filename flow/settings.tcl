@@ -232,14 +232,14 @@ set scan_map {
 # would stop the shift and fire the key clear again.
 set scan_exclude {(^|[./])(u_(core|dp|west|east)_reset|u_test)[./]}
 
-# Core flops shift only on the test controller's enable, which opens after
-# the key registers are cleared on test entry. Synthesis may rename that net,
-# so it is also found as the output of the one gate that takes scan_en
-# together with the controller's test_seen flop. The pass-through flops hold
-# no key material and shift on the port itself.
+# Core flops shift only on the test controller's enable, which opens one
+# cycle after the key registers are held clear on test entry. Synthesis may
+# rename that net, so it is also found as the output of the one gate that
+# takes scan_en together with the controller's scan_open flop. The
+# pass-through flops hold no key material and shift on the port itself.
 set scan_enable_port scan_en
 set scan_enable_core_net scan_enable_core
-set scan_enable_core_flop {(^|[./])u_test[./]test_seen}
+set scan_enable_core_flop {(^|[./])u_test[./]scan_open}
 
 # a register is a cell with a clock pin and a Q or QN output
 proc is_sequential {master} {

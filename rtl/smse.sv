@@ -52,6 +52,8 @@ module smse
 
   // resets
   logic rst_core;
+  logic rst_core_pin;
+  logic core_hold;
   logic rst_west;
   logic rst_east;
   logic rst_dp;
@@ -60,6 +62,8 @@ module smse
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
+    .hold      (core_hold),
+    .rst_pin   (rst_core_pin),
     .rst_out   (rst_core)
   );
 
@@ -69,6 +73,8 @@ module smse
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
+    .hold      (core_hold),
+    .rst_pin   (),
     .rst_out   (rst_west)
   );
 
@@ -76,6 +82,8 @@ module smse
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
+    .hold      (core_hold),
+    .rst_pin   (),
     .rst_out   (rst_east)
   );
 
@@ -83,6 +91,8 @@ module smse
     .clk       (clk_dp),
     .rst_in_n  (rst_dp_n),
     .test_mode (test_mode),
+    .hold      (1'b0),
+    .rst_pin   (),
     .rst_out   (rst_dp)
   );
 
@@ -107,18 +117,27 @@ module smse
     rst_mg_out <= rst_core;
   end
 
-  // test entry; the scan stitcher drives the core chains' SE from this net
-  // The test controller takes the synchronizer's output itself: a reset flop
-  // on a scan chain would clear test_seen in mid-shift and close the scan enable.
-  logic key_clear;
-  logic scan_enable_core;
+  // Secure test entry and exit. The scan stitcher drives the core chains' SE
+  // from scan_enable_core. The controller's flops are on no chain, and it
+  // takes the reset from the synchronizer before the test bypass, so a reset
+  // pulse in test mode neither closes the scan enable nor ends the hold.
+  localparam int CLEAR_MG = 0;
+  localparam int CLEAR_CONTROL = 1;
+  localparam int CLEAR_LANE = 2;
+  localparam int CLEARS = CLEAR_LANE + LANES;
 
-  smse_test_ctrl u_test (
+  logic [CLEARS-1:0] key_clear;
+  logic              scan_enable_core;
+
+  smse_test_ctrl #(
+    .CLEARS (CLEARS)
+  ) u_test (
     .clk              (clk_core),
-    .rst              (rst_core),
+    .rst_pin          (rst_core_pin),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .key_clear        (key_clear),
+    .core_hold        (core_hold),
     .scan_enable_core (scan_enable_core)
   );
 
@@ -272,7 +291,7 @@ module smse
     .rst               (rst_mg),
     .port_rst          (rst_east),
     .busy              (busy),
-    .key_clear         (key_clear),
+    .key_clear         (key_clear[CLEAR_MG]),
     .mg_in_tdata       (mg_in_tdata),
     .mg_in_tkeep       (mg_in_tkeep),
     .mg_in_tlast       (mg_in_tlast),
@@ -415,7 +434,7 @@ module smse
     smse_lane u_lane (
       .clk                 (clk_core),
       .rst                 (rst_lane[i]),
-      .key_clear           (key_clear),
+      .key_clear           (key_clear[CLEAR_LANE + i]),
       .scan_enable_core    (scan_enable_core),
       .job_valid           (lane_job_valid[i]),
       .job_ready           (lane_job_ready[i]),
@@ -467,8 +486,7 @@ module smse
   smse_control u_control (
     .clk                 (clk_core),
     .rst                 (rst_control),
-    .test_mode           (test_mode),
-    .key_clear           (key_clear),
+    .key_clear           (key_clear[CLEAR_CONTROL]),
     .busy                (busy),
     .rx_check_valid      (rx_check_valid),
     .rx_check_ready      (rx_check_ready),

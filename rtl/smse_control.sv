@@ -6,7 +6,6 @@ module smse_control
 (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic                       test_mode,
   input  logic                       key_clear,
   output logic                       busy,
 
@@ -222,7 +221,6 @@ module smse_control
   smse_key_store u_keys (
     .clk               (clk),
     .rst               (rst),
-    .test_mode         (test_mode),
     .key_clear         (key_clear),
     .port_enable_next  (key_port_enable_next),
     .port_write_next   (key_port_write_next),

@@ -5,13 +5,13 @@
 // one 256-bit key a session, so a key is one read. The port is registered here,
 // next to the macros, so they run one cycle behind the context macros: reads
 // in odd cycles, writes in even ones. Read data is registered at the field and
-// again on the bus that all lanes share, and is zero while test_mode is 1.
+// again on the bus that all lanes share. The test controller's clear empties
+// both for as long as test mode lasts.
 module smse_key_store
   import smse_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 test_mode,
   input  logic                 key_clear,
 
   // port for the next cycle
@@ -237,7 +237,7 @@ module smse_key_store
     if (key_clear) begin
       field <= 256'd0;
     end else if (read_pending) begin
-      field <= macro_rdata[read_set] & {256{!test_mode}};
+      field <= macro_rdata[read_set];
     end
   end
 
@@ -248,7 +248,7 @@ module smse_key_store
       key_rsp_salt <= 96'd0;
     end else if (bus_load) begin
       key_rsp_key <= field;
-      key_rsp_salt <= bus_salt & {96{!test_mode}};
+      key_rsp_salt <= bus_salt;
     end
   end
 
