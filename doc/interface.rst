@@ -383,20 +383,36 @@ leaves the core running.
 Test mode
 ---------
 
-``test_mode`` = 1 bypasses the reset synchronizers, so the reset pins act
-directly. It also forces the key and salt read data to zero. When
-``test_mode`` rises, every register that holds key material (key bus, lane key
-and shadow registers, ChaCha20 state and key stream, Poly1305 r, s and
-accumulator, the salt register of the context pipeline and the configuration
-data register of ``mg_in``) is cleared on the next ``clk_core`` edge, and the
-internal scan enable stays 0 until that clear has run. So nothing shifted out
-of a chain holds a key, a salt or a state word. The flops of the test
-controller are not on a chain.
+``test_mode`` is asynchronous to both clocks. It must stay high for at least
+8 ``clk_core`` cycles with the clock running, and the tester holds it high for
+the whole of test. While it is 1, the reset synchronizers are bypassed, so the
+reset pins act directly.
 
-A record or configuration write in flight when ``test_mode`` rises runs on
-with cleared key material, so its output and any context it writes back are
-not defined. After test mode, ``rst_core_n`` must be asserted and the keys and
-salts loaded again before records are sent.
+The core synchronizes ``test_mode`` into ``clk_core`` by two flops. From the
+fourth ``clk_core`` edge after ``test_mode`` rises, every register that holds
+key material (key bus, lane key and shadow registers, ChaCha20 state and key
+stream, Poly1305 r, s and accumulator, the salt register of the context
+pipeline and the configuration data register of ``mg_in``) is zero, and it is
+held at zero for as long as ``test_mode`` stays high. The lanes' control is
+held clear with it. ``scan_en`` shifts the core's chains from the fifth edge
+on, so the first shift already finds the clear in force, and nothing shifted
+out of a chain holds a key, a salt or a state word. When ``test_mode`` changes
+close to an edge, each of these steps may come one edge later. The flops of the
+test controller and of the reset synchronizers are on no chain.
+
+While ``test_mode`` is 1 the streams are not defined. A record or configuration
+write in flight when it rises is lost.
+
+When ``test_mode`` falls, the core goes into reset at once, as if
+``rst_core_n`` had fallen (``tr_in_tready``, ``mg_in_tready``,
+``tr_out_tvalid``, ``mg_out_tvalid`` and ``mg_irq`` are 0), and it stays there
+until ``rst_core_n`` is asserted. That reset must be low for at least 8
+``clk_core`` cycles after ``test_mode`` has fallen, which a reset asserted
+before the fall and held through it also meets. When it rises, the core
+resets as described under Resets: every session's context and key words are
+written with zeros, and the keys and salts must be loaded again. So no state
+shifted in during test can run under a key that stays in the key macros. The
+pass-through is not held.
 
 Pass-through
 ------------
