@@ -242,3 +242,54 @@ Found by the gate-level scan simulation
      - high
      - The test-entry clear also empties those two registers.
      - ``make scan-sim`` (secure test entry).
+
+Found by a read-through after RTL freeze
+----------------------------------------
+
+The RTL was changed after freeze for these two rows. The rest of the design
+was rebuilt at the same outline, and both ECO scripts were replayed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T-1
+     - The key clear was ``test_mode`` and not ``test_seen``, a one-cycle
+       pulse from an unsynchronized pin, and no mode timed it because both
+       hold ``test_mode`` by case analysis. A tester raises ``test_mode``
+       50 ps before a ``clk_core`` edge. The clear reaches the nearest key
+       registers but not the far end of its tree (lane key and shadow
+       registers, ChaCha20 state, Poly1305 r and s, the ``mg_in``
+       configuration data), ``test_seen`` takes 1, the clear falls, and the
+       scan enable opens one cycle later, so the first shift carries key
+       words out. ``test_seen`` could also go metastable. A zero-delay gate
+       simulation can't show either.
+     - high
+     - ``test_mode`` passes a two-flop synchronizer. The clear is a level
+       from one flop per unit, held for as long as test mode lasts, so it is
+       a register path timed in both modes. The core scan enable opens one
+       cycle after the clear is in force. The untimed ``test_mode`` masks on
+       the key reads are gone.
+     - ``make scan-sim`` (secure entry, and ``scan_en`` raised with
+       ``test_mode``), sign-off timing of the clear's paths on the routed
+       layout.
+   * - T-2
+     - Keys stay in the key macros through test mode. Keys are loaded, test
+       mode is entered, a chosen state is shifted into the context pipeline
+       and a lane (a repeated sequence number, or a lane part way through a
+       record), and ``test_mode`` falls without a reset. The engine runs
+       that state under the real key, which can reuse a nonce or release
+       unverified data.
+     - high
+     - A hold flop, set by the synchronized ``test_mode`` and cleared only by
+       a core reset with ``test_mode`` low, keeps the core in reset after
+       test mode. Each reset synchronizer registers it and is already
+       holding when ``test_mode`` falls, so the streams close at once. The
+       reset's zeroize then empties every key slot.
+     - Bench run ``testmode`` (exit without a reset, then with one),
+       ``make scan-sim`` (exit after shift).
