@@ -68,9 +68,9 @@ First review
    * - DR-6
      - Scan shift during traffic reads out keys and ChaCha20 state.
      - high
-     - Key and salt read data forced to zero in test mode; key-holding
-       registers cleared when ``test_mode`` rises, before the internal scan
-       enable can rise.
+     - Key-holding registers, key and salt read data included, held clear
+       from the synchronized rise of ``test_mode`` until it falls, and the
+       internal scan enable opened a cycle after the clear (T-1).
      - ``make scan-sim`` (secure test entry), which first found S-2.
    * - DR-7
      - ``tready`` from a flop with synchronous reset still reads 1 at the
