@@ -277,7 +277,8 @@ ctx_state         64                          slot valid bits [3:0], spare [63:4
 The key store's 16 macros are four sets (receive gen 0, receive gen 1,
 transmit gen 0, transmit gen 1) of four, so a 256-bit key is one read. Key and
 salt read data are registered next to the macros and again before the shared
-key bus. While ``test_mode`` is 1 the read data is forced to zero.
+key bus. While test mode lasts, the test controller's clear holds both
+registers at zero.
 
 Data plane boundaries
 ---------------------
@@ -407,9 +408,9 @@ reaches a few thousand flops and the clock-gate enables, starts a full cycle
 from its own flop and can be buffered across the unit. All units leave reset
 on the same edge, one cycle after ``rst_core`` falls. On assertion the units
 see the reset one edge late, which only lets them run one more cycle after
-the port gates have closed. The test controller (``u_test``) takes
-``rst_core`` itself, because a reset flop on a scan chain would clear its
-``test_seen`` flop in mid-shift. The interrupt is gated by ``u_east_reset``
+the port gates have closed. The test controller (``u_test``) takes the core
+synchronizer's reset before the test bypass, so a reset pulse in test mode
+neither closes the scan enable nor ends the hold of the core after test. The interrupt is gated by ``u_east_reset``
 in the top, since the control unit's own reset comes an edge late.
 
 Control flops (valid bits, state machines, counters, pointers) take the

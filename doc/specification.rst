@@ -56,7 +56,7 @@ flops have no asynchronous reset. Control flops (valid bits, state machines,
 counters and pointers) take the synchronous reset, and wide data registers
 that are always written before they are read (ChaCha20 state and key stream,
 Poly1305 sums and products, slice and FIFO words) take none, though those
-that hold key material are still cleared on test entry. A unit's reset is
+that hold key material are still held clear in test mode. A unit's reset is
 ORed into every clock-gate enable of the unit, so gated registers see it too.
 
 The minimum reset length is 8 cycles of the reset's own clock. The
@@ -217,10 +217,13 @@ bypasses the reset synchronizers. Clock gates with a test enable sit in front
 of each lane's state, key stream and Poly1305 registers and of the buffer
 interfaces.
 
-Scan must not read out keys. While ``test_mode`` is 1 the key and salt read
-data are forced to zero. When ``test_mode`` rises, every register that holds
-key material is cleared, and the internal scan enable stays 0 until that clear
-has run.
+Scan must not read out keys, and a state shifted in must not run under one.
+``test_mode`` is synchronized into ``clk_core``. From then until it falls,
+every register that holds key material, the key and salt read data included,
+is held at zero by one flop per unit, and the internal scan enable opens one
+cycle after that clear is in force. After test mode the core stays in reset
+until ``rst_core_n`` is asserted, and the reset's zeroize empties every key
+slot.
 
 Size
 ----
