@@ -18,7 +18,7 @@ u_core_reset      smse_reset_sync        ``rst_core_n`` to ``rst_core`` on clk_c
 u_west_reset      smse_reset_sync        ``rst_core_n`` to the gate of the ``tr_*`` handshakes
 u_east_reset      smse_reset_sync        ``rst_core_n`` to the gate of the ``mg_*`` handshakes
 u_dp_reset        smse_reset_sync        ``rst_dp_n`` to the pass-through reset on clk_dp
-u_test            smse_test_ctrl         key clear on test entry, ``scan_enable_core``
+u_test            smse_test_ctrl         synchronized key clear, core hold, ``scan_enable_core``
 u_passthru        smse_passthru          two clk_dp stages each way
 u_rx              smse_rx                tr_in slice, MCTP checks, realignment, header parse,
                                          timeout, header check request, words to dispatch
