@@ -87,7 +87,9 @@ module smse
     .rst_out   (rst_east)
   );
 
-  smse_reset_sync u_dp_reset (
+  smse_reset_sync #(
+    .HELD (1'b0)
+  ) u_dp_reset (
     .clk       (clk_dp),
     .rst_in_n  (rst_dp_n),
     .test_mode (test_mode),

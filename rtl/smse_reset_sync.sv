@@ -1,5 +1,7 @@
 // Reset synchronizer: asserts at once, releases on the second clock edge
-module smse_reset_sync (
+module smse_reset_sync #(
+  parameter bit HELD = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -22,8 +24,12 @@ module smse_reset_sync (
   // The test controller's hold is registered here, next to the gates that the
   // reset drives. It is already high in test mode, so the reset is in force
   // from the moment test_mode falls.
-  always_ff @(posedge clk) begin
-    hold_q <= hold;
+  if (HELD) begin : u_hold
+    always_ff @(posedge clk) begin
+      hold_q <= hold;
+    end
+  end else begin : u_no_hold
+    assign hold_q = 1'b0;
   end
 
   assign rst_pin = !stages[1];
