@@ -242,6 +242,18 @@ Found by the gate-level scan simulation
      - high
      - The test-entry clear also empties those two registers.
      - ``make scan-sim`` (secure test entry).
+   * - S-3
+     - With the held clear of T-1, the first shift comes on the fifth edge
+       after ``test_mode`` rises. The ChaCha20 core's held nonce copies the
+       lane's nonce on every clear edge, and on the edge that clears the
+       lane's nonce it took the last one, so both lanes shifted out salt
+       words 0 and 2 and the salt of word 1 XORed with the sequence number.
+       The old one-cycle clear hid this because two functional edges ran
+       before the first shift.
+     - high
+     - The clear empties the held nonce, as it does the held key.
+     - ``make scan-sim`` (secure test entry, and ``scan_en`` raised with
+       ``test_mode``).
 
 Found by a read-through after RTL freeze
 ----------------------------------------

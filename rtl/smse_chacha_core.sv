@@ -179,7 +179,15 @@ module smse_chacha_core (
 
   always_ff @(posedge held_clk) begin
     held_counter <= next_counter;
-    held_nonce <= next_nonce;
+  end
+
+  // The nonce words carry the salt, so the clear empties them like the key.
+  always_ff @(posedge held_clk) begin
+    if (key_clear) begin
+      held_nonce <= '0;
+    end else begin
+      held_nonce <= next_nonce;
+    end
   end
 
   always_comb begin

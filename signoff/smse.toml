@@ -76,6 +76,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# test mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mode"]
+reason = "test_mode is an asynchronous pin, synchronized into clk_core by two flops in the test controller before it drives the key clear, the core hold and the scan enable"
+
 # resets
 [[crossing]]
 scheme = "reset"
