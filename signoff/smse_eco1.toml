@@ -80,11 +80,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# test mode
-[[crossing]]
-scheme = "synchroniser"
-from = ["test_mode"]
-reason = "test_mode is an asynchronous pin, synchronized into clk_core by two flops in the test controller before it drives the key clear, the core hold and the scan enable"
+# test_mode is asynchronous and passes a two-flop synchronizer in the test
+# controller. Both modes hold it by case analysis, so no crossing from it is
+# found, and it gets no [[crossing]] entry.
 
 # resets
 [[crossing]]
