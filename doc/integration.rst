@@ -1,79 +1,303 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``smse`` in the controller. The
-block is one flat level. Its hand-off views (GDS, LEF, Liberty, netlist,
-SPEF, SDC by mode) are built by ``make views``. Two revisions follow the
-base as ECOs on its routed database, with the same outline, pins and clock
-tree (see the ECO document): their GDS, netlist and SPEF are built by ``make
-eco1-pnr`` and ``make eco2-pnr`` into ``build/eco1/pnr`` and
-``build/eco2/pnr``.
+``smse`` is one flat hard block of the controller, with two AEAD lanes and 30
+SRAM macros, closed at 1.1 GHz in ASAP7. The transport connects on the west
+edge and the management processor on the east edge. The host-DMA and flash
+back-end buses cross the block from north to south through two register
+stages each way, because the floorplan leaves no channel around it. Three
+revisions ship, the base and two functional ECOs, with the same outline, pins,
+macros and clock tree.
 
-Edges and pins
---------------
+Each measured figure below names the run record in ``runs/`` that it comes
+from. Those runs were made on the layouts of RTL commit c76dfaa, before the
+test-mode change described under Test mode, so the layout figures will be
+measured again on the rebuilt layouts.
 
-==========  ================================================================
-edge        pins
-==========  ================================================================
-west        ``tr_in_*``, ``tr_out_*``
-east        ``mg_in_*``, ``mg_out_*``, ``mg_irq``
-north       ``dp_n2s_in``, ``dp_s2n_out`` in the pass-through window
-south       ``dp_n2s_out``, ``dp_s2n_in`` in the pass-through window; clocks,
-            resets and test pins outside the window
-==========  ================================================================
+Outline
+-------
 
-The pass-through pins sit at the positions of the neighbours' pins: bit i of
-``dp_n2s_in`` on the north edge and bit i of ``dp_n2s_out`` on the south edge
-share one x, and so do bit i of ``dp_s2n_in`` (south) and ``dp_s2n_out``
-(north). The window and the exact x of each bit are written by the pin script
-of the flow and listed in the LEF.
+The outline was fixed at RTL freeze for die cost and is kept in
+``flow/outline.toml``. ``make target-check`` fails a layout with any other
+die, and the bump feed points were written for this one (run record *RTL
+freeze and outline*).
 
-Each stream has a register slice at the edge, so every port is driven from a
-flop or captured in one. The port budgets of the specification are 410 ps
-outside the block for the transport, 365 ps for management and 500 ps for the
-pass-through, counted from the mean clock arrival at the port registers.
+======================  ==========================================================
+item                    value
+======================  ==========================================================
+die                     280.260 x 210.870 um (59,098.4 um2), origin at the lower
+                        left corner
+core                    278.100 x 208.710 um, 1.08 um inside the die
+macros                  26 of 256x64 and 4 of 256x128, all inside the core
+signal layers           M1 to M7
+supply layers           M8 and M9, under the bumps
+======================  ==========================================================
 
-Clocks and resets
------------------
+The abstract obstructs M1 to M7, and M8 and M9 carry the block's own supply
+straps, so no chip wire can cross the block. The pass-through buses are the
+only way from north to south at this place in the floorplan.
 
-``clk_core`` (909 ps) and ``clk_dp`` (1000 ps) are asynchronous to each other.
-No signal crosses between them, so the chip needs no crossing logic at this
-block. ``rst_core_n`` and ``rst_dp_n`` may come from any domain: each is
-synchronized inside. Hold each low for at least 8 cycles of its own clock with
-the clock running. A core reset alone leaves the pass-through running, and a
-pass-through reset alone leaves the core running. After a core reset the block
-takes no stream beat for up to 300 cycles while it clears its context and key
-memories.
+Pins
+----
 
-Secure test entry
------------------
+The pins are placed by ``flow/pins.tcl`` and are the same in all three
+revisions, which the ECOs' frozen check holds. The positions below are pin
+centres on the routed base layout (flow run route-third, run record *RTL
+freeze and outline*), in um from the die's lower left corner. Pins on the west
+and east edges alternate between M4 and M6, and pins on the north and south
+edges between M5 and M7. Every pin sits on a routing track at the die edge.
 
-The block holds session keys in its key memories and, while records run, in
-registers of the lanes and the key bus. The test controller keeps them off the
-scan chains:
+==========================================================  =====  ======  ======================
+pins                                                        edge   layers  position
+==========================================================  =====  ======  ======================
+``tr_in_*`` (147)                                           west   M4, M6  y 6.35 to 105.08
+``tr_out_*`` (147)                                          west   M4, M6  y 105.76 to 204.54
+``mg_in_*`` (147)                                           east   M4, M6  y 6.35 to 105.08
+``mg_irq``, ``mg_out_*`` (148)                              east   M4, M6  y 105.76 to 204.56
+``dp_n2s_in[311:0]``                                        north  M5      x = 110.172 + 0.192 i
+``dp_s2n_out[311:0]``                                       north  M7      x = 110.224 + 0.192 i
+``dp_n2s_out[311:0]``                                       south  M5      x = 110.172 + 0.192 i
+``dp_s2n_in[311:0]``                                        south  M7      x = 110.224 + 0.192 i
+scan chains 3 to 21                                         south  M5, M7  x 7.16 to 94.93
+``clk_dp``, ``rst_dp_n``, scan chains 0 to 2                south  M5, M7  x 96.78 to 106.45
+``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``    south  M5, M7  x 173.72 to 177.49
+scan chains 22 to 42                                        south  M5, M7  x 179.24 to 273.10
+==========================================================  =====  ======  ======================
 
-1. While ``test_mode`` is 1, key and salt read data are forced to zero.
-2. When ``test_mode`` rises, every register that holds key material is cleared
-   on the next ``clk_core`` edge.
-3. The internal scan enable of the core chains is ``scan_en`` gated by the end
-   of that clear, so a tester must give at least two ``clk_core`` cycles with
-   ``test_mode`` at 1 before shifting.
+Each stream counts up from the south in the order ``tvalid``, ``tready``,
+``tlast``, ``tkeep`` from bit 0, ``tdata`` from bit 0, with ``mg_irq`` below
+``mg_out_tvalid``. Each scan chain's ``scan_in`` pin (M5) stands beside its
+``scan_out`` pin (M7).
 
-The test controller's own flops and the reset synchronizers are not on any
-chain. ``test_mode`` must be 0 in functional operation, and the chip should
-tie it low outside test. A record in flight when ``test_mode`` rises has an
-undefined result, so after test mode the chip must assert ``rst_core_n`` and
-firmware must load the keys and salts again.
+The pass-through pins stand at the neighbours' positions, in the window from x
+108.108 to 172.108 um between the two lane columns. Bit i of ``dp_n2s`` enters
+on the north edge and leaves on the south edge at the same x, and so does bit
+i of ``dp_s2n``, 0.052 um further east on M7. The host-DMA and flash back-end
+blocks must place their pins at these x in the same bit order, so that the
+buses run straight through.
+
+The management input reads only bit 15 of ``mg_in_tkeep``, since the
+descriptor's length field gives the other bytes. Bits 14 to 0 have no load
+inside the block.
 
 Power and bumps
 ---------------
 
-The block is fed from the chip's bump array over M9. The drop analysis assumes
-each rail on its own bump grid with a pitch of 50 um in x and y, the VDD grid
-offset from the VSS grid by 25 um in both directions, and each bump's pad
-footprint on the M9 straps as its feed points. The drop limit of the
-specification is 3% of the supply on each rail at this level. In the chip the
-package and the bump grid add their own drop, so the chip's budget must leave
-the block this share.
+The block is fed from the bumps above it through M9. VDD and VSS each have a
+bump grid of 50 um pitch, the VDD grid offset from the VSS grid by 25 um in x
+and y, and the pattern is centred on the die. Three 2 um M9 straps of a rail,
+6 um apart, run under each column of its 16 um pads, and three M8 straps under
+each row. ``flow/pdn.tcl`` draws the grid and the bump centres. ``flow/bumps.py``
+(``make bumps``) then writes the points on the M9 straps under each pad, every
+2 um, into ``signoff/bumps.toml``, where the drop analysis takes them as ideal
+supplies.
 
-The macros are counted at 3 mW for each 256x64 and 5 mW for each 256x128.
+=====  =====  ==================  ===================  ===========
+rail   bumps  x of the columns    y of the rows        feed points
+=====  =====  ==================  ===================  ===========
+VDD    20     40.13 to 240.13     42.935 to 192.935    540
+VSS    24     15.13 to 265.13     17.935 to 167.935    648
+=====  =====  ==================  ===================  ===========
+
+The specification allows a static drop of 3 % per rail at this level, counted
+from the bump pads (``signoff/smse.limits.toml``). The package and bumps add
+their own drop on top, so the chip's budget must leave the block its 3 %. The
+third whole sign-off measured 1.92 % on VDD (13.5 mV of 0.70 V, at a key
+macro) and 1.35 % on VSS (run record *Third whole sign-off*), and both ECO
+runs read the same. Power on the workload was 238.9 mW at
+TT. The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
+as the specification gives, so power and drop are estimates.
+
+Clocks and resets
+-----------------
+
+========  ========  =======  =================  ==============================
+clock     func      shift    uncertainty,       mean arrival at the registers,
+                             setup and hold     SS and FF
+========  ========  =======  =================  ==============================
+clk_core  909 ps    10 ns    27 ps, 8 ps        275.0 ps, 180.3 ps
+clk_dp    1000 ps   10 ns    30 ps, 8 ps        174.9 ps, 118.1 ps
+========  ========  =======  =================  ==============================
+
+The two clocks are asynchronous to each other, and no path crosses between
+them. The arrival figures are the block's own insertion delay from its clock
+pins, and the spread over all registers is 37.2 ps (clk_core) and 9.8 ps
+(clk_dp) at SS (``make target-check`` on the layout of the third whole
+sign-off). The Liberty models carry this delay in every port arc.
+
+``rst_core_n`` and ``rst_dp_n`` are active low and asynchronous. Each is
+synchronized by two flops in its own domain, so the chip can drive it from any
+clock. Each must be held low for at least 8 cycles of its own clock, with the
+clock running. A core reset leaves the pass-through running, and a
+pass-through reset leaves the core running. While ``rst_core_n`` is low,
+``tr_in_tready``, ``mg_in_tready``, ``tr_out_tvalid``, ``mg_out_tvalid`` and
+``mg_irq`` are 0. After it rises the block writes zeros to every session's
+context and key words, and the streams accept their first beat at most 300
+cycles later. Firmware must then load the keys and salts again.
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+Test mode
+---------
+
+The block holds session keys in its key memories and, while records run, in
+registers of the lanes, the key bus and the context pipeline. Test mode keeps
+them off the scan chains, and keeps a state shifted in during test from
+running under a stored key. The chip's test controller must follow this
+sequence. The interface document (*Interface of the secured-message session
+engine*, section Test mode) gives each edge.
+
+1. Raise ``test_mode`` with ``clk_core`` running. It is asynchronous to both
+   clocks and synchronized inside. It must stay high for at least 8
+   ``clk_core`` cycles, and for the whole of test.
+2. From the fourth ``clk_core`` edge after the rise, every register that holds
+   key material is held at zero, and the core chains shift from the fifth
+   edge. Each step may come one edge later when ``test_mode`` changes close to
+   an edge, so the first shift of the core chains should come on the sixth
+   edge or later. The pass-through chains (0 to 2) shift on ``scan_en``
+   directly.
+3. While ``test_mode`` is 1 the reset synchronizers are bypassed, so the reset
+   pins act directly. The streams are undefined, and a record or configuration
+   write in flight is lost.
+4. Lower ``test_mode``. The core goes into reset at once and stays there until
+   ``rst_core_n`` has been low for at least 8 ``clk_core`` cycles with
+   ``test_mode`` low. A reset asserted before the fall and held long enough
+   after it also meets this.
+5. Release ``rst_core_n``. The core clears its context and key words as after
+   any core reset, and firmware must load the keys and salts again.
+
+The pass-through is never held by test mode.
+
+========  ========  ======  ===========
+chains    clock     count   flops each
+========  ========  ======  ===========
+0 to 2    clk_dp    3       416
+3 to 42   clk_core  40      502 or 503
+========  ========  ======  ===========
+
+The chain lengths are those of the base layout (flow run route-third). ECO 1
+adds its 16 flops to chains 17 to 19 and ECO 2 its two flops to chains 15 and
+18.
+
+Port budgets
+------------
+
+Every stream and pass-through port is driven from a flop or captured in one at
+its edge. A budget is the time that the chip may spend outside the block, and
+the constraints count it from the mean clock arrival at the block's port
+registers. The chip's tree should therefore bring the neighbouring registers'
+clock in line with that arrival, or count the difference against the budget.
+The port registers sit within 15.8 ps of their mean in every corner (clocks
+check of the third whole sign-off). Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF, and the minimum delay
+outside is 0.
+
+=================================  ========  =========================  ===========
+ports                              clock     func, in and out           shift
+=================================  ========  =========================  ===========
+``tr_*``                           clk_core  410 ps                     2,000 ps
+``mg_*``                           clk_core  365 ps                     2,000 ps
+``dp_*``                           clk_dp    500 ps                     2,000 ps
+``scan_in``, ``scan_out`` [2:0]    clk_dp    100 ps                     2,000 ps
+``scan_in``, ``scan_out`` [42:3]   clk_core  100 ps                     2,000 ps
+``rst_core_n``                     none      909 ps inside, no hold     10 ns
+``rst_dp_n``                       none      1,000 ps inside, no hold   10 ns
+``scan_en``, ``test_mode``         none      held at 0                  held at 1
+=================================  ========  =========================  ===========
+
+The functional budgets of the streams and the pass-through are the
+specification's (``constraints/smse_func.sdc``). The scan ports keep 100 ps in
+functional mode, because the scan outputs show the last flop of each chain, and
+in shift every port gets a fifth of the 10 ns period
+(``constraints/smse_shift.sdc``). Both figures are set in the ports table of
+``signoff/smse.toml``. The resets have no budget outside the block. Inside, the
+path from each reset pin to its synchronizer is held to one period.
+
+Views
+-----
+
+``make views-all`` builds the views of all three revisions, and
+``make views-base``, ``views-eco1`` and ``views-eco2`` build one each. None of
+them is committed.
+
+========  ==============  ==========================  ====================
+revision  target          views in                    from the layout in
+========  ==============  ==========================  ====================
+base      views-base      ``build/views/smse``        ``build/pnr``
+ECO 1     views-eco1      ``build/views/smse_eco1``   ``build/eco1/pnr``
+ECO 2     views-eco2      ``build/views/smse_eco2``   ``build/eco2/pnr``
+========  ==============  ==========================  ====================
+
+========  ======================================================================
+view      contents
+========  ======================================================================
+GDS       the routed layout, with the SRAMs as empty cells under their own names
+          (``fakeram_256x64``, ``fakeram_256x128``) for the chip to fill
+LEF       abstract with the outline, every pin at its edge position and layer,
+          obstructions on M1 to M7, and the M8 and M9 straps as pins of VDD
+          and VSS
+Liberty   one model each for SS, TT and FF, the corner in the file name,
+          written from the routed timing with each port's arc against its clock
+netlist   the routed Verilog, scan chains included
+SPEF      one for each corner
+SDC       one for each mode (func and shift), with the port delays as numbers
+========  ======================================================================
+
+``make lef-check`` compares each revision's LEF with its routed DEF. It fails
+on a moved or missing pin, a changed layer, a wrong outline, or a missing
+obstruction layer or supply pin.
+
+ECO revisions
+-------------
+
+ECO 1 rejects records under an old key once a record under the new key has
+passed, and ECO 2 adds a sticky replay flag and its mask bit behind
+``mg_irq``. Neither adds a port. Both are scripts on the routed database, ECO
+1 on the base and ECO 2 on ECO 1, so ECO 2 contains both changes (*Functional
+ECOs*). Each keeps the die, macros, pins, placement and clock tree of the
+layout below it, and may add or move at most 400 cells, so the chip can take
+any revision into the same floorplan.
+
+=================================  ========================  ========================
+figure                             ECO 1, on the base        ECO 2, on ECO 1
+=================================  ========================  ========================
+cells added                        254 (45 of them by        38
+                                   repair)
+cells removed, resized, moved      9, 0, 0                   0, 0, 0
+nets rerouted                      589                       80
+placement, clock tree, pins        unchanged                 unchanged
+setup at SS, hold at FF            +27.7 ps, +7.5 ps         +27.7 ps, +7.5 ps
+static drop, VDD and VSS           1.92 %, 1.35 %            1.92 %, 1.35 %
+run record                         *ECO 1: old key records   *ECO 2: replay flag
+                                   rejected*                 and mask bit*
+=================================  ========================  ========================
+
+These counts are those of the runs named and will be counted again on the
+rebuilt layouts.
+
+Open items
+----------
+
+* The SRAM macros have a typical timing model only, which the constraints
+  derate by 10 % in place of 5 %. Paths through the SRAMs are therefore
+  estimates at SS and FF, in the block's timing and in its views (*Third whole
+  sign-off*).
+* The DRC deck ran on 128 of the die's 638 windows, and the 16 rule classes
+  that stock ASAP7 blocks also break are not judged (*Third whole sign-off*).
+  The chip's own DRC should cover the whole block.
+* The gate-level scan simulation shifts every chain and checks the secure test
+  entry, but scan capture is not simulated.
+* The routed base layout has 8,323 hold buffers, 6.8 % of its 122,229 cells,
+  and 5,165 of them sit on scan links (*RTL freeze and outline*). The chains
+  are stitched by placement before the clock tree is built, so many links join
+  flops on distant clock leaves. Reordering the chains by clock leaf is left
+  as later area and power work.
+* On the second routed layout ``test_mode`` met an inverter directly, with no
+  port buffer (*Second routed layout*). On the layouts of the third whole
+  sign-off and both ECOs it drives a port buffer like every other input.
+* ``make target-check`` reports a path skew of 176.5 ps on clk_core at SS,
+  27 ps of uncertainty included, between a control register of a lane's
+  hold-buffer ring and the clock gate of a buffer entry, which the tree
+  reaches early (layout of the third whole sign-off). The specification gives
+  no skew budget, so the figure is reported and not judged. Setup and hold
+  on that path are met.
