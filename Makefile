@@ -106,6 +106,7 @@ FLOW_FINAL ?=
 
 # ECO layouts on the routed database
 -include eco/pnr.mk
+-include flow/views.mk
 
 ifeq ($(wildcard flow/stages.mk),)
 floorplan place cts route final:

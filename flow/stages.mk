@@ -123,21 +123,6 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.py
 	$(PYTHON) flow/picture.py $< $@ --width 640 --routed
 
-# Views for chip integration: abstract, a Liberty model for each corner, each
-# in a session of its own, the netlist, parasitics and the SDC of each mode.
-VIEW_CORNERS = slow typical fast
-
-views: $(addprefix $(VIEWS_DIR)/smse_,$(addsuffix .lib,$(VIEW_CORNERS)))
-
-$(addprefix $(VIEWS_DIR)/smse_,$(addsuffix .lib,$(VIEW_CORNERS))) &: $(PNR_DIR)/final.def flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS_DIR)/smse_func_undriven.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(PNR) -log $(PNR_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/smse.v
-	cp $(PNR_DIR)/final.spef $(VIEWS_DIR)/smse.spef
-
 FLOW_LAST = final
 PLACED_DEF = $(PNR_DIR)/3_place.def
 FLOW_FINAL = $(PNR_DIR)/final.def $(PNR_DIR)/final.gds

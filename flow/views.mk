@@ -1,0 +1,58 @@
+# Hand-off views of the base and both ECO revisions, included by the top Makefile
+
+# Each revision's views come from its own routed database and go to
+# build/views/REVISION: the GDS and netlist as routed, the abstract, SPEF and
+# Liberty at SS, TT and FF, and the SDC of each mode.
+#
+# The Liberty is a model of the routed timing in the functional mode. Its
+# input checks and minimum period carry the block's derates (5%, and 10% on
+# the SRAMs), its clock-to-output arcs carry none, and only the minimum period
+# holds the clock uncertainty. The SRAMs have a typical view only, so every
+# figure of a path through a macro is an estimate. scan_en and test_mode are
+# held by case analysis in that mode and have no arcs, nor have the unread
+# inputs mg_in_tkeep[14:0].
+
+VIEWS_ROOT = build/views
+VIEW_REVISIONS = smse smse_eco1 smse_eco2
+VIEW_LAYOUT_smse = $(PNR_DIR)
+VIEW_LAYOUT_smse_eco1 = build/eco1/pnr
+VIEW_LAYOUT_smse_eco2 = build/eco2/pnr
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_STEPS = abstract $(VIEW_CORNERS) $(VIEW_MODES)
+
+view_files = $(addprefix $(VIEWS_ROOT)/$(1)/$(1),.gds .v .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) $(addprefix _,$(addsuffix .sdc,$(VIEW_MODES))))
+
+.PHONY: views views-all views-base views-eco1 views-eco2
+
+views: views-all
+views-all: views-base views-eco1 views-eco2
+views-base: $(call view_files,smse)
+views-eco1: $(call view_files,smse_eco1)
+views-eco2: $(call view_files,smse_eco2)
+
+# One layout session a step, each timed. The SDC steps read the SPEF files
+# that the corner steps wrote.
+define view_rules
+INPUTS_views_$(1) = $(VIEW_LAYOUT_$(1))/final.def $(VIEW_LAYOUT_$(1))/final.gds \
+  flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl
+SETTINGS_views_$(1) = $(VIEW_STEPS) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST)
+
+$(call view_files,$(1)) &: $(STAMP_DIR)/views_$(1).sha256
+	rm -rf $(VIEWS_ROOT)/$(1) $(VIEWS_ROOT)/work/$(1)
+	mkdir -p $(VIEWS_ROOT)/$(1) $(VIEWS_ROOT)/work/$(1)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_ROOT)/work/$(1)/func_undriven.sdc
+	for step in $(VIEW_STEPS); do \
+	  start=$$$$(date +%s); \
+	  PNR_DIR=$(VIEW_LAYOUT_$(1)) VIEW=$$$$step VIEW_REVISION=$(1) VIEWS_DIR=$(VIEWS_ROOT)/$(1) \
+	    VIEW_WORK_DIR=$(VIEWS_ROOT)/work/$(1) \
+	    $(PNR) -log $(VIEWS_ROOT)/work/$(1)/$$$$step.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(VIEWS_ROOT)/work/$(1)/$$$$step.log; exit 1; }; \
+	  echo "$(1) $$$$step: $$$$(($$$$(date +%s) - start)) s"; \
+	done
+	cp $(VIEW_LAYOUT_$(1))/final.v $(VIEWS_ROOT)/$(1)/$(1).v
+	cp $(VIEW_LAYOUT_$(1))/final.gds $(VIEWS_ROOT)/$(1)/$(1).gds
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
