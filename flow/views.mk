@@ -24,7 +24,7 @@ VIEW_STEPS = abstract $(VIEW_CORNERS) $(VIEW_MODES)
 view_files = $(addprefix $(VIEWS_ROOT)/$(1)/$(1),.gds .v .lef \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) $(addprefix _,$(addsuffix .sdc,$(VIEW_MODES))))
 
-.PHONY: views views-all views-base views-eco1 views-eco2
+.PHONY: views views-all views-base views-eco1 views-eco2 lef-check lef-check-bad
 
 views: views-all
 views-all: views-base views-eco1 views-eco2
@@ -56,3 +56,38 @@ $(call view_files,$(1)) &: $(STAMP_DIR)/views_$(1).sha256
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
+
+# abstract against the routed DEF and the frozen outline, for every revision
+lef-check: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_ROOT)/$(revision)/$(revision).lef)
+	@failed=0; \
+	for pair in $(foreach revision,$(VIEW_REVISIONS),$(revision):$(VIEW_LAYOUT_$(revision))); do \
+	  revision=$${pair%%:*}; layout=$${pair#*:}; \
+	  echo "--- $$revision"; \
+	  $(PYTHON) flow/check_lef.py $(VIEWS_ROOT)/$$revision/$$revision.lef $$layout/final.def \
+	    --outline flow/outline.toml > $(VIEWS_ROOT)/work/lef_check_$$revision.log 2>&1 || failed=1; \
+	  grep -E "^FAIL|^[0-9]+ passed, [0-9]+ failed$$" $(VIEWS_ROOT)/work/lef_check_$$revision.log || \
+	    { tail -5 $(VIEWS_ROOT)/work/lef_check_$$revision.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The bad case has one pin moved, one pin on another layer, a pin missing, a
+# wrong outline, no obstruction on M3, one M8 strap that is no pin and an
+# obstruction on M9. Each must fail for its own reason, and nothing else.
+LEF_BAD = tests/cases/lef_bad
+
+lef-check-bad:
+	@mkdir -p $(VIEWS_ROOT)/work
+	@if $(PYTHON) flow/check_lef.py $(LEF_BAD)/smse.lef $(LEF_BAD)/smse.def --outline flow/outline.toml \
+	    > $(VIEWS_ROOT)/work/lef_check_bad.log 2>&1; then \
+	  echo "the LEF check passed the bad case"; exit 1; fi
+	@grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $(VIEWS_ROOT)/work/lef_check_bad.log || \
+	  { echo "the LEF check did not finish on the bad case"; tail -5 $(VIEWS_ROOT)/work/lef_check_bad.log; exit 1; }
+	@while read -r pattern; do \
+	  grep -qE "^FAIL  $$pattern" $(VIEWS_ROOT)/work/lef_check_bad.log || \
+	    { echo "no failure on the bad case matches: $$pattern"; exit 1; }; \
+	done < $(LEF_BAD)/expected.txt
+	@test $$(grep -c "^FAIL" $(VIEWS_ROOT)/work/lef_check_bad.log) -eq $$(grep -c . $(LEF_BAD)/expected.txt) || \
+	  { grep "^FAIL" $(VIEWS_ROOT)/work/lef_check_bad.log; echo "the bad case failed other items than expected.txt lists"; exit 1; }
+	@echo "the LEF check fails the bad case for each of its faults: $$(tail -1 $(VIEWS_ROOT)/work/lef_check_bad.log)"
+
+OWN_CHECKS += lef-check lef-check-bad
