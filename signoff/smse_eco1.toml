@@ -104,9 +104,10 @@ reason = "test_mode bypasses the synchronizers, so in shift the reset pins reach
 [frozen]
 start = "build/pnr/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+# The removed gates are named as the ECO run lists them in reports/eco_cells.rpt.
 except = ["u_control.u_rx_inflight.gen_sequence.generation_store*",
-          "_155968_", "_155967_", "_155730_", "_142733_", "_164650_", "_164649_", "_154551_",
-          "rebuffer15837", "_142611_"]
+          "_154301_", "_153943_", "rebuffer2176", "rebuffer16316", "_138695_", "_154302_", "_153944_",
+          "rebuffer18592", "_120855_"]
 reason = "the key generation of each of the 16 receive in-flight entries is new state, 16 flops on the leaves of the control unit; the nine gates named after them fed only the old register and write-data logic of state bits 4 and 5, and were left without a load by the new logic, so the script removes them"
 
 # the requirement's bound on the disturbance of each ECO
