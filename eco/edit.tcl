@@ -246,8 +246,22 @@ if {$register_file ne ""} {
 
 proc add_flop {name neighbour {master SDFHx1_ASAP7_75t_R}} {
   set plain [string map {\\ ""} $name]
+
+  # The suffix of a flop's name follows how synthesis mapped its reset and
+  # enable, so a register of the changed RTL is matched on the name before it.
   if {[dict size $::synthesized_registers] && ![dict exists $::synthesized_registers $plain]} {
-    error "synthesis of the changed RTL has no register $plain"
+    regsub {\$_[A-Z0-9_]+$} $plain "" base
+    set found {}
+    foreach key [dict keys $::synthesized_registers] {
+      if {[regexp {^(.*)\$_[A-Z0-9_]+$} $key -> key_base] && $key_base eq $base} {
+        lappend found $key
+      }
+    }
+    if {[llength $found] != 1} {
+      error "synthesis of the changed RTL has no register $plain"
+    }
+    set plain [lindex $found 0]
+    set name [string map {[ \\[ ] \\]} $plain]
   }
   set inst [add_cell $master $name]
   foreach pin {CLK SE SI} {
