@@ -1,0 +1,102 @@
+Secure test entry and exit after freeze
+=======================================
+
+A read-through of the frozen design found two faults in test mode (design
+review T-1 and T-2). The key clear was a one-cycle pulse made from the
+unsynchronized ``test_mode`` pin and timed in neither mode, so a tester
+raising ``test_mode`` just before an edge could clear the near key registers
+but not the far ones and still open the scan enable a cycle later. And keys
+stayed in the key macros through test mode, so a state shifted in could run
+under a real key when ``test_mode`` fell without a reset.
+
+The RTL was changed after freeze for this (commits 7faf274, a3b26eb and
+b91fa6b, the new freeze). ``test_mode`` now passes a two-flop synchronizer in
+the test controller. Four flops, one for ``mg_in``, one for the control unit
+and one for each lane, hold the key clear for as long as the synchronized
+level is high, so the clear is an ordinary register path. The core scan
+enable opens a cycle after the clear is in force. A hold flop, set in test
+mode and cleared only by a core reset with ``test_mode`` low, is registered
+beside each of the three core reset synchronizers and keeps the core in
+reset from the moment ``test_mode`` falls. The ``test_mode`` masks on the key
+reads, which were untimed, are gone.
+
+The first gate-level scan simulation of the new entry failed: both lanes
+shifted out salt words from the ChaCha20 core's held nonce (design review
+S-3). That register copied the lane's nonce on every clear edge and kept the
+last one, which the old one-cycle clear had hidden behind two functional
+edges. The clear now empties it too, and the simulation passes.
+
+Rebuild at the frozen outline
+-----------------------------
+
+The base was rebuilt from synthesis at the same die (280.260 x 210.870 um),
+with the same scripts. A second build from a deleted synthesis stamp wrote a
+byte-identical ``final.def``.
+
+=====================================  ===============  ===============
+figure (flow's own timing)             route-third      rebuild
+=====================================  ===============  ===============
+RTL                                    c76dfaa          b91fa6b
+synthesized cells, macros aside        98,922           94,777
+flops                                  21,348           21,361
+setup, func, SS                        +18.6 ps         +17.0 ps
+hold, func, FF                         +6.5 ps          +7.5 ps
+hold cells after global route          8,323            7,639
+of them on scan links                  5,165            4,588
+router markers                         0                0
+=====================================  ===============  ===============
+
+The synthesized count fell by about 4,100 cells, far more than the change
+itself adds or removes. Synthesis mapped unchanged logic differently, as at
+the last RTL change, which added about 4,600 cells, mostly by remapping.
+
+Paths of the clear and the hold
+-------------------------------
+
+``flow/test_entry_paths.tcl`` lists, for each flop of the test controller and
+each hold flop of the reset synchronizers, the endpoints in its fan-out, how
+many of them have a timed path, and the worst slack, on the routed layout
+with its extracted parasitics. In the functional mode:
+
+=====================================  ======  =====  =========  ========
+source flop                            fanout  timed  setup SS   hold FF
+=====================================  ======  =====  =========  ========
+``u_test.u_test_sync.meta``            1       1      +767.8 ps  +18.5 ps
+``u_test.u_test_sync.sync_out``        6       6      +551.9 ps  +43.5 ps
+``u_test.key_clear[0]`` (mg_in)        256     256    +170.7 ps  +29.3 ps
+``u_test.key_clear[1]`` (control)      802     802    +143.2 ps  +71.7 ps
+``u_test.key_clear[2]`` (lane 0)       3,920   3,920  +112.6 ps  +38.6 ps
+``u_test.key_clear[3]`` (lane 1)       3,920   3,920  +132.4 ps  +32.3 ps
+``u_test.clear_in_force``              1       1      +740.5 ps  +19.3 ps
+``u_test.core_hold``                   4       4      +475.0 ps  +41.8 ps
+``u_core_reset`` hold                  8       8      +337.8 ps  +97.3 ps
+``u_west_reset`` hold                  2       2      +195.0 ps  +53.0 ps
+``u_east_reset`` hold                  3       3      +181.3 ps  +62.3 ps
+``u_test.scan_open``                   1       0
+=====================================  ======  =====  =========  ========
+
+Every endpoint of the clear and the hold is timed, with at least +112.6 ps of
+setup slack at SS. ``scan_open`` reaches only the gate that joins it with
+``scan_en``, which the functional mode holds at 0. In the shift mode the
+same script finds ``scan_open`` timed to all 20,217 core scan enables with
++7.62 ns, and the clear timed to every key register as well, since the core
+scan enable comes from a flop.
+
+Checks
+------
+
+=====================================  ==============================================
+check                                  result on the rebuilt base
+=====================================  ==============================================
+``make equiv``                         equivalent, with ``scan_en`` held at 0
+``make scan-sim``, flush               pass, 43 chains
+``make scan-sim``, entry               pass after S-3; exit closed the streams for
+                                       216 cycles until ``rst_core_n``
+``make scan-sim``, ``scan_en`` with    pass, no core flop enabled before the fifth
+``test_mode``                          edge
+``make scan-sim-bad``                  each of four bad netlists fails its test
+``make reset-x-sim``, ``-bad``         pass, and the bad case fails
+=====================================  ==============================================
+
+``test_mode`` now meets a port buffer (``BUFx3``) on the layout, like every
+other input.
