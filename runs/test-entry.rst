@@ -100,3 +100,30 @@ check                                  result on the rebuilt base
 
 ``test_mode`` now meets a port buffer (``BUFx3``) on the layout, like every
 other input.
+
+Both ECOs replayed
+------------------
+
+Both ECO scripts ran unchanged in function on the rebuilt base, and both
+routed netlists were proved equal to their patched RTL (``make eco1-equiv``,
+``make eco2-equiv``). One script change was needed: the rebuilt base maps
+IRQ_STATUS and IRQ_MASK without the synchronous-reset flop, so ECO 2's new
+bit 8 flops now take the name that synthesis of the changed RTL gave them,
+whatever suffix it chose. ECO 1's ``[frozen]`` list names the nine gates that
+its script removes by their new names.
+
+====================================  ============  ============
+figure (``make eco-disturbance``)     ECO 1         ECO 2
+====================================  ============  ============
+cells added                           220 (254)     39 (38)
+cells removed                         9 (9)         0 (0)
+cells resized, moved                  0, 0          0, 0
+nets rerouted                         554           59
+die and macros                        unchanged     unchanged
+setup, func, SS, flow                 +17.1 ps      +17.1 ps
+hold, func, FF, flow                  +7.5 ps       +7.5 ps
+====================================  ============  ============
+
+Figures in parentheses are those of the first ECO runs on the old base
+(runs/eco1.rst, runs/eco2.rst). The ECO scan simulations pass the flush,
+entry and early tests on both netlists.
