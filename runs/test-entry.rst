@@ -125,5 +125,5 @@ hold, func, FF, flow                  +7.5 ps       +7.5 ps
 ====================================  ============  ============
 
 Figures in parentheses are those of the first ECO runs on the old base
-(runs/eco1.rst, runs/eco2.rst). The ECO scan simulations pass the flush,
+("ECO 1: old key records rejected" and "ECO 2: replay flag and mask bit"). The ECO scan simulations pass the flush,
 entry and early tests on both netlists.
