@@ -1,14 +1,20 @@
 RTL freeze and outline
 ======================
 
-The RTL was frozen at commit c76dfaa, after the gate-level scan simulation
-called for its last change (the test-entry clear of the configuration data
-and salt registers). Later changes of function are made as ECOs on the routed
-database (``eco/``), and the RTL files stay as they are.
+The RTL was first frozen at commit c76dfaa, after the gate-level scan
+simulation called for its last change (the test-entry clear of the
+configuration data and salt registers). Later changes of function are made as
+ECOs on the routed database (``eco/``), and the RTL files stay as they are.
+
+A read-through of the frozen design then found that the secure test entry and
+exit were unsafe (design review T-1, T-2 and S-3), and the RTL was changed
+after freeze for that reason alone. The freeze now stands at commit b91fa6b.
+The outline below was kept, the base was rebuilt at it, and both ECO scripts
+were replayed on the new base ("Secure test entry and exit after freeze").
 
 The floorplan sizes the outline from the synthesized netlist at 56% of the
 free rows and a 4:3 aspect (``runs/place-lanes2.rst`` gives the derivation).
-For the netlist of c76dfaa it gives:
+For the netlist of c76dfaa it gave the outline, which was then frozen:
 
 =========================================  =========================
 figure                                     value
