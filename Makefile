@@ -68,15 +68,23 @@ include tools/tools.mk
 # A stage depends on build/stamps/NAME.sha256, which holds the sums of INPUTS_NAME and the
 # words of SETTINGS_NAME, and is rewritten only when these change. So a fresh checkout, whose
 # files all have new dates, rebuilds nothing that is already built from the same content.
+# A stage lists the checkpoint that it reads among its inputs, never as a prerequisite, so a
+# stage that writes the same bytes again leaves the stages after it alone.
 STAMP_DIR = build/stamps
 .SECONDEXPANSION:
 $(STAMP_DIR)/%.sha256: FORCE | $$(INPUTS_$$*)
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@echo '$(SETTINGS_$*)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+$(update_stamp)
 
 FORCE:
+
+# The stamp is written while make expands the recipe, which it does under make -n too, so
+# make -n lists only the stages whose inputs have changed. It can't know whether a rerun stage
+# will write the same checkpoint, so it lists the first stage of a chain only.
+stamp_sums = { sha256sum $(INPUTS_$*) && echo '$(subst ','\'',$(SETTINGS_$*))'; } < /dev/null > $@.new $(if $(just_print),2> /dev/null)
+stamp_write = mkdir -p $(@D) && $(stamp_sums) && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+stamp_failed = $(shell $(stamp_write) || { rm -f $@.new; echo failed; })
+just_print = $(findstring n,$(firstword -$(MAKEFLAGS)))
+update_stamp = $(if $(stamp_failed),$(if $(just_print),,$(error the inputs of $* could not be summed)))
 
 # synthesis
 INPUTS_synth = design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk

@@ -26,47 +26,74 @@
 #   5_2_route       detailed routes and fillers
 #   final           final.odb, final.def, final.v, final.spef and final.gds
 
+# Every stage reads flow/settings.tcl, which takes the package's sizes and every kit path and
+# cell list that the Makefile exports.
 FLOW_SCRIPTS = flow/settings.tcl rtl/smse_pkg.sv
-
-INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl
-SETTINGS_floorplan = $(LIB_SLOW) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)
-INPUTS_pdn = $(FLOW_SCRIPTS) flow/pdn.tcl flow/scan_swap.tcl
-INPUTS_place = $(FLOW_SCRIPTS) $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl
-SETTINGS_place = $(DONT_USE)
+FLOW_SETTINGS = $(PLATFORM_DIR) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) $(LIB_SLOW) $(LIB_TYPICAL) \
+  $(LIB_FAST) $(DONT_USE)
 
 .PHONY: floorplan pdn place floorplan-ir floorplan-check-bad bumps
 
+# floorplan and pins
+INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl
+SETTINGS_floorplan = $(FLOW_SETTINGS)
+
 floorplan: $(PNR_DIR)/1_2_pins.odb
 
-$(PNR_DIR)/1_2_pins.odb: $(STAMP_DIR)/floorplan.sha256 $(SYNTH_NETLIST)
+$(PNR_DIR)/1_2_pins.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(PNR_DIR)
 	$(call pnr_stage,floorplan)
 	$(call pnr_stage,pins)
 
+# power grid and scan flops
+INPUTS_pdn = $(PNR_DIR)/1_2_pins.odb $(FLOW_SCRIPTS) flow/pdn.tcl flow/scan_swap.tcl
+SETTINGS_pdn = $(FLOW_SETTINGS)
+
 pdn: $(PNR_DIR)/2_2_scan.odb
 
-$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/1_2_pins.odb $(STAMP_DIR)/pdn.sha256
+$(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt $(PNR_DIR)/2_2_scan.odb $(PNR_DIR)/2_2_scan.def &: \
+    $(STAMP_DIR)/pdn.sha256
 	$(call pnr_stage,pdn)
 	$(call pnr_stage,scan_swap)
 
+# placement and scan chains
+INPUTS_place = $(PNR_DIR)/2_2_scan.odb $(FLOW_SCRIPTS) $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl
+SETTINGS_place = $(FLOW_SETTINGS)
+
 place: $(PNR_DIR)/3_place.def
 
-$(PNR_DIR)/3_place.def: $(PNR_DIR)/2_2_scan.odb $(STAMP_DIR)/place.sha256
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.odb $(PNR_DIR)/reports/scan_chains.rpt &: $(STAMP_DIR)/place.sha256
 	$(call pnr_stage,place)
 
 # drop estimate on the placed floorplan, fed at the bump pads
-floorplan-ir: $(PNR_DIR)/3_place.def flow/bumps.py flow/ir_estimate.tcl
+INPUTS_ir_estimate = $(PNR_DIR)/3_place.odb $(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt $(FLOW_SCRIPTS) \
+  $(SDC_FUNC) flow/bumps.py flow/ir_estimate.tcl
+SETTINGS_ir_estimate = $(FLOW_SETTINGS)
+
+floorplan-ir: $(PNR_DIR)/ir_estimate.log
+	grep -E "^Net|Worstcase IR drop|Percentage drop" $<
+
+$(PNR_DIR)/ir_estimate.log: $(STAMP_DIR)/ir_estimate.sha256
 	$(PYTHON) flow/bumps.py $(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt --vsrc $(PNR_DIR)
 	$(call pnr_stage,ir_estimate)
-	grep -E "^Net|Worstcase IR drop|Percentage drop" $(PNR_DIR)/ir_estimate.log
 
-# sign-off's feed points, for signoff/smse.toml to include
-bumps: $(PNR_DIR)/2_2_scan.odb flow/bumps.py
+# sign-off's feed points, written into signoff/bumps.toml, which is committed
+bumps: $(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt
 	$(PYTHON) flow/bumps.py $(PNR_DIR)/2_1_pdn.def $(PNR_DIR)/bumps.txt --toml signoff/bumps.toml
 
-# picture of the placed layout
-$(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def flow/picture.py
-	$(PYTHON) flow/picture.py $< $@ --width 640
+# pictures of the placed and the routed layout
+PLACE_PICTURE_ARGS = --width 640
+FINAL_PICTURE_ARGS = --width 640 --routed
+INPUTS_place_picture = $(PNR_DIR)/3_place.def flow/picture.py
+SETTINGS_place_picture = $(PLATFORM_DIR) $(PLACE_PICTURE_ARGS)
+INPUTS_final_picture = $(PNR_DIR)/final.def flow/picture.py
+SETTINGS_final_picture = $(PLATFORM_DIR) $(FINAL_PICTURE_ARGS)
+
+$(PNR_DIR)/3_place.png: $(STAMP_DIR)/place_picture.sha256
+	$(PYTHON) flow/picture.py $(PNR_DIR)/3_place.def $@ $(PLACE_PICTURE_ARGS)
+
+$(PNR_DIR)/final.png: $(STAMP_DIR)/final_picture.sha256
+	$(PYTHON) flow/picture.py $(PNR_DIR)/final.def $@ $(FINAL_PICTURE_ARGS)
 
 # The floorplan check must reject a layout that breaks its rules. It passes
 # here only if the check runs to its summary and reports failures.
@@ -78,33 +105,37 @@ floorplan-check-bad:
 	@grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(PNR_DIR)/floorplan_bad.log || \
 	  { echo "the floorplan check did not finish on the bad case"; tail -5 $(PNR_DIR)/floorplan_bad.log; exit 1; }
 
-# clock trees, routing and the final layout
-INPUTS_cts = $(FLOW_SCRIPTS) $(SDC_FUNC) flow/cts.tcl flow/clock_report.tcl
-SETTINGS_cts = $(DONT_USE) $(LIB_FAST)
-INPUTS_route = $(FLOW_SCRIPTS) $(SDC_FUNC) flow/grt.tcl flow/drt.tcl flow/clock_report.tcl
-SETTINGS_route = $(DONT_USE)
-INPUTS_final = $(FLOW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/timing.tcl flow/clock_report.tcl
-
 .PHONY: cts route final views
+
+# clock trees
+INPUTS_cts = $(PNR_DIR)/3_place.odb $(FLOW_SCRIPTS) $(SDC_FUNC) flow/cts.tcl flow/clock_report.tcl
+SETTINGS_cts = $(FLOW_SETTINGS)
 
 cts: $(PNR_DIR)/4_cts.odb
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.def $(STAMP_DIR)/cts.sha256
+$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha256
 	$(call pnr_stage,cts)
+
+# global and detailed routing
+INPUTS_route = $(PNR_DIR)/4_cts.odb $(FLOW_SCRIPTS) $(SDC_FUNC) flow/grt.tcl flow/drt.tcl flow/clock_report.tcl
+SETTINGS_route = $(FLOW_SETTINGS)
 
 route: $(PNR_DIR)/5_2_route.odb
 
-$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/4_cts.odb $(STAMP_DIR)/route.sha256
+$(PNR_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256
 	$(call pnr_stage,grt)
 	$(call pnr_stage,drt)
 
 # final database and netlist, parasitics, then timing in each mode at SS and FF
+INPUTS_final = $(PNR_DIR)/5_2_route.odb $(FLOW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/timing.tcl \
+  flow/clock_report.tcl
+SETTINGS_final = $(FLOW_SETTINGS)
 VIEWS_DIR = build/views
 export VIEWS_DIR
 
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/5_2_route.odb $(STAMP_DIR)/final.sha256
+$(PNR_DIR)/final.def $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(STAMP_DIR)/final.sha256
 	$(call pnr_stage,final)
 	TIMING_MODE=func $(call pnr_stage,timing)
 	mv $(PNR_DIR)/timing.log $(PNR_DIR)/timing_func.log
@@ -114,14 +145,13 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/5_2_route.odb $(STAMP_DIR)/final.sha256
 
 # GDS from the kit's cell layouts; the SRAMs have none and stay empty cells
 GDS_CELLS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_SETTINGS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
+  --cells $(GDS_CELLS) --empty 'fakeram_.*'
+INPUTS_gds = $(PNR_DIR)/final.def flow/gds.py
+SETTINGS_gds = $(GDS_SETTINGS)
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
-	$(PYTHON) flow/gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --cells $(GDS_CELLS) --empty 'fakeram_.*'
-
-# picture of the routed layout
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.py
-	$(PYTHON) flow/picture.py $< $@ --width 640 --routed
+$(PNR_DIR)/final.gds: $(STAMP_DIR)/gds.sha256
+	$(PYTHON) flow/gds.py $(PNR_DIR)/final.def $@ $(GDS_SETTINGS)
 
 # Views for chip integration: abstract, a Liberty model for each corner, each
 # in a session of its own, the netlist, parasitics and the SDC of each mode.
