@@ -88,7 +88,10 @@ def main():
         if cell.cell_index() != out_top.cell_index():
             merged.prune_cell(cell.cell_index(), -1)
 
-    merged.write(args.gds_file)
+    # No dates in the library and cell headers, so the same DEF always gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.gds_file, options)
     print("gds: %d instances, %d cells, empty: %s" % (count, merged.cells(), " ".join(sorted(empty)) or "none"))
 
 
