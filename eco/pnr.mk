@@ -11,7 +11,11 @@ ECO_PNR_PATCHES_eco1 = eco/eco1.patch
 ECO_PNR_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PNR_BASE_eco1 = $(PNR_DIR)
 ECO_PNR_BASE_eco2 = build/eco1/pnr
-ECO_PNR_SCRIPTS = eco/edit.tcl eco/layout.tcl flow/settings.tcl flow/timing.tcl flow/clock_report.tcl
+ECO_PNR_SCRIPTS = eco/edit.tcl eco/layout.tcl $(FLOW_SCRIPTS) flow/timing.tcl flow/clock_report.tcl
+
+# The layout scripts take PNR_DIR from the environment, and make exports a target's own value
+# only where it is set on the target by name, never through a pattern.
+ECO_PNR_OUTPUTS = final.def final.odb final.v final.spef reports/scan_chains.rpt
 
 .PHONY: eco1-pnr eco2-pnr eco1-equiv eco2-equiv eco1-scan-sim eco2-scan-sim eco-disturbance eco-disturbance-bad
 
@@ -19,9 +23,13 @@ define eco_pnr_rules
 $(1)-pnr: build/$(1)/pnr/final.def build/$(1)/pnr/final.gds
 
 # patched copy of the tree and its synthesis
-build/$(1)-pnr/synth/smse.v: private SYNTH_DIR = build/$(1)-pnr/synth
-build/$(1)-pnr/synth/smse.v: private FUNC_SDC = build/$(1)-pnr/src/constraints/smse_func.sdc
-build/$(1)-pnr/synth/smse.v: $(ECO_PNR_PATCHES_$(1)) design.json $(RTL) $(FUNC_SDC) tools/synth.tcl
+INPUTS_$(1)_pnr_synth = $(ECO_PNR_PATCHES_$(1)) $$(INPUTS_synth)
+SETTINGS_$(1)_pnr_synth = $$(SETTINGS_synth)
+
+build/$(1)-pnr/synth/smse.v build/$(1)-pnr/synth/registers.tsv: private SYNTH_DIR = build/$(1)-pnr/synth
+build/$(1)-pnr/synth/smse.v build/$(1)-pnr/synth/registers.tsv: \
+    private FUNC_SDC = build/$(1)-pnr/src/constraints/smse_func.sdc
+build/$(1)-pnr/synth/smse.v build/$(1)-pnr/synth/registers.tsv &: $(STAMP_DIR)/$(1)_pnr_synth.sha256
 	rm -rf build/$(1)-pnr/src build/$(1)-pnr/synth
 	mkdir -p build/$(1)-pnr/src build/$(1)-pnr/synth
 	cp -r $(ECO_PNR_TREE) build/$(1)-pnr/src/
@@ -33,10 +41,15 @@ build/$(1)-pnr/synth/smse.v: $(ECO_PNR_PATCHES_$(1)) design.json $(RTL) $(FUNC_S
 	$$(synthesize)
 
 # layout, timing in both modes at SS and FF, GDS
-build/$(1)/pnr/final.def: private PNR_DIR = build/$(1)/pnr
-build/$(1)/pnr/final.def: private VIEWS_DIR = build/$(1)/views
-build/$(1)/pnr/final.def: $(ECO_PNR_BASE_$(1))/final.def eco/$(1).tcl $(ECO_PNR_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) \
-    build/$(1)-pnr/synth/smse.v
+INPUTS_$(1)_pnr = $(ECO_PNR_BASE_$(1))/final.odb $(ECO_PNR_BASE_$(1))/reports/scan_chains.rpt \
+  build/$(1)-pnr/synth/registers.tsv eco/$(1).tcl $(ECO_PNR_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
+SETTINGS_$(1)_pnr = $$(FLOW_SETTINGS)
+INPUTS_$(1)_gds = build/$(1)/pnr/final.def flow/gds.py
+SETTINGS_$(1)_gds = $$(GDS_SETTINGS)
+
+$(addprefix build/$(1)/pnr/,$(ECO_PNR_OUTPUTS)): private PNR_DIR = build/$(1)/pnr
+$(addprefix build/$(1)/pnr/,$(ECO_PNR_OUTPUTS)): private VIEWS_DIR = build/$(1)/views
+$(addprefix build/$(1)/pnr/,$(ECO_PNR_OUTPUTS)) &: $(STAMP_DIR)/$(1)_pnr.sha256
 	mkdir -p build/$(1)/pnr/reports build/$(1)/views
 	ECO_BASE=$(ECO_PNR_BASE_$(1))/final.odb ECO_REGISTERS=build/$(1)-pnr/synth/registers.tsv \
 	  $$(call pnr_script,eco/$(1).tcl)
@@ -46,20 +59,19 @@ build/$(1)/pnr/final.def: $(ECO_PNR_BASE_$(1))/final.def eco/$(1).tcl $(ECO_PNR_
 	mv build/$(1)/pnr/timing.log build/$(1)/pnr/timing_shift.log
 	cat build/$(1)/pnr/reports/final_timing_func.rpt build/$(1)/pnr/reports/final_timing_shift.rpt
 
-build/$(1)/pnr/final.gds: build/$(1)/pnr/final.def flow/gds.py
-	$(PYTHON) flow/gds.py $$< $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --cells $(GDS_CELLS) --empty 'fakeram_.*'
+build/$(1)/pnr/final.gds: $(STAMP_DIR)/$(1)_gds.sha256
+	$(PYTHON) flow/gds.py build/$(1)/pnr/final.def $$@ $$(GDS_SETTINGS)
 
 # the routed netlist against the patched RTL, scan enable held at 0
 $(1)-equiv: private EQUIV_NETLIST = build/$(1)/pnr/final.v
 $(1)-equiv: private SYNTH_DIR = build/$(1)-pnr/synth
 $(1)-equiv: private EQUIV_DIR = build/$(1)-pnr/equiv
-$(1)-equiv: build/$(1)/pnr/final.def build/$(1)-pnr/synth/smse.v
+$(1)-equiv: build/$(1)/pnr/final.v build/$(1)-pnr/synth/smse.v
 	$$(equivalence)
 
 # scan shift through every chain of the ECO's netlist
-$(1)-scan-sim: build/$(1)/pnr/final.def
-	$(MAKE) --no-print-directory scan-sim PNR_DIR=build/$(1)/pnr GATE_DIR=build/$(1)/gate
+$(1)-scan-sim: build/$(1)/pnr/final.v build/$(1)/pnr/reports/scan_chains.rpt
+	$(MAKE) --no-print-directory scan-sim GATE_PNR_DIR=build/$(1)/pnr GATE_DIR=build/$(1)/gate
 endef
 
 $(foreach eco,eco1 eco2,$(eval $(call eco_pnr_rules,$(eco))))
@@ -95,8 +107,7 @@ $(1)-layout-check: build/$(1)/pnr/final.def
 	$(PYTHON) flow/check_layout.py build/$(1)/pnr/reports signoff/pending --name smse_$(1) --markers eco_drt_check.rpt
 
 # whole sign-off of the revision: patched copy, its synthesis, the ECO layout and GDS
-signoff-$(1): build/$(1)/pnr/final.gds
-	$(MAKE) --no-print-directory $(1)-synth
+signoff-$(1): build/$(1)/design.json build/$(1)/synth/smse.v build/$(1)/pnr/final.def build/$(1)/pnr/final.gds
 	signoff run signoff/smse_$(1).toml
 endef
 

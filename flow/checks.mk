@@ -11,8 +11,8 @@ OWN_CHECKS += target-check target-check-bad
 
 .PHONY: target-check target-check-bad
 
-# reads build/pnr as it stands and rebuilds nothing
-target-check:
+# on the routed layout, which make first brings up to date with its sources
+target-check: $(PNR_DIR)/2_2_scan.def $(PNR_DIR)/final.def
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/clock_slew_*.rpt
 	@for sdc in $(CLOCK_SLEW_SDC); do \
