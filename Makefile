@@ -10,7 +10,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth flow early equiv bench signoff signoff-run model test floorplan-check versions clean FORCE
+.PHONY: all synth flow early equiv bench signoff signoff-run release model test floorplan-check versions clean FORCE
 all: synth
 
 # kit
@@ -146,9 +146,11 @@ early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
 
 # The project's own checks add their targets to OWN_CHECKS, and the ECO revisions their
-# sign-off runs to SIGNOFF_REVISIONS.
+# sign-off runs to SIGNOFF_REVISIONS. SIGNOFF_FLAGS goes to the whole run of every revision.
 OWN_CHECKS ?=
 SIGNOFF_REVISIONS ?=
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 10
 
 # Each part runs on its own, so a sign-off failure does not hide the checks after it.
 signoff:
@@ -162,7 +164,12 @@ signoff:
 	test $$failed -eq 0
 
 signoff-run: $(SYNTH_NETLIST) $(FLOW_FINAL)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# sign-off under the release bars, then the hand-off views of every revision
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory views-all
 
 # protocol models, outside CI
 -include model/model.mk

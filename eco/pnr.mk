@@ -108,7 +108,7 @@ $(1)-layout-check: build/$(1)/pnr/final.def
 
 # whole sign-off of the revision: patched copy, its synthesis, the ECO layout and GDS
 signoff-$(1): build/$(1)/design.json build/$(1)/synth/smse.v build/$(1)/pnr/final.def build/$(1)/pnr/final.gds
-	signoff run signoff/smse_$(1).toml
+	signoff run signoff/smse_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 endef
 
 $(foreach eco,eco1 eco2,$(eval $(call eco_check_rules,$(eco))))
