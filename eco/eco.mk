@@ -95,7 +95,7 @@ $(1)-cells: build/$(1)/synth/smse.v $(ECO_REFERENCE_DIR_$(1))/smse.v
 
 # the Murphi models of the copy, outside CI like make model
 $(1)-model: build/$(1)/design.json
-	$(MAKE) -C build/$(1)/src -f model/model.mk model
+	$$(MAKE) -C build/$(1)/src -f model/model.mk model
 endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))

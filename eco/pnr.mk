@@ -71,7 +71,7 @@ $(1)-equiv: build/$(1)/pnr/final.v build/$(1)-pnr/synth/smse.v
 
 # scan shift through every chain of the ECO's netlist
 $(1)-scan-sim: build/$(1)/pnr/final.v build/$(1)/pnr/reports/scan_chains.rpt
-	$(MAKE) --no-print-directory scan-sim GATE_PNR_DIR=build/$(1)/pnr GATE_DIR=build/$(1)/gate
+	$$(MAKE) --no-print-directory scan-sim GATE_PNR_DIR=build/$(1)/pnr GATE_DIR=build/$(1)/gate
 endef
 
 $(foreach eco,eco1 eco2,$(eval $(call eco_pnr_rules,$(eco))))
