@@ -13,8 +13,8 @@ ECO_PNR_BASE_eco1 = $(PNR_DIR)
 ECO_PNR_BASE_eco2 = build/eco1/pnr
 ECO_PNR_SCRIPTS = eco/edit.tcl eco/layout.tcl $(FLOW_SCRIPTS) flow/timing.tcl flow/clock_report.tcl
 
-# The layout scripts take PNR_DIR from the environment, and make exports a target's own value
-# only where it is set on the target by name, never through a pattern.
+# The layout scripts take PNR_DIR from the environment, and make leaves a private value that is
+# set through a pattern out of the environment, so the ECO's folders are set on these names.
 ECO_PNR_OUTPUTS = final.def final.odb final.v final.spef reports/scan_chains.rpt
 
 .PHONY: eco1-pnr eco2-pnr eco1-equiv eco2-equiv eco1-scan-sim eco2-scan-sim eco-disturbance eco-disturbance-bad
