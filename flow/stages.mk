@@ -158,3 +158,13 @@ PLACED_DEF = $(PNR_DIR)/3_place.def
 FLOW_FINAL = $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 EQUIV_NETLIST = $(PNR_DIR)/final.v
 FLOORPLAN_CHECK_ARGS = --start $(PNR_DIR)/2_2_scan.def --placed $(PLACED_DEF)
+
+# Paths from the test controller's flops and the reset synchronizers' hold
+# flops to their loads on the routed layout, with their slack, in each mode
+.PHONY: test-entry-paths
+
+test-entry-paths: $(PNR_DIR)/final.def
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode $(PNR) -log $(PNR_DIR)/test_entry_paths_$$mode.log flow/test_entry_paths.tcl > /dev/null || exit 1; \
+	  cat $(PNR_DIR)/reports/test_entry_paths_$$mode.rpt; \
+	done
