@@ -17,33 +17,31 @@ design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
 ## Status
 
-The base design and both ECO revisions are **signed off**. The whole
-sign-off run on the layout of the frozen RTL gave `SIGNOFF PASS smse` (28
-checks, `runs/signoff-third.rst`). ECO 1 (old key records rejected) gave
-`SIGNOFF PASS smse_eco1` on the base's routed database with 254 cells added,
-9 removed and none moved (`runs/eco1.rst`), and ECO 2 (replay flag and mask
-bit) gave `SIGNOFF PASS smse_eco2` on ECO 1's database with 38 cells added
-and none moved (`runs/eco2.rst`). The project's own checks (targets, scan
-shift and four-state reset simulations, ECO disturbance, and their bad cases)
-pass on the same layouts. Each part was run on its own; `make signoff` in one
-piece from a clean checkout, which takes about four hours here, has not been
-run. `signoff/pending` is empty.
+The design is **not signed off** at the current RTL. A read-through after
+freeze found the secure test entry and exit unsafe (design review T-1, T-2),
+and the gate-level scan simulation of the fix found one more leak (S-3). The
+RTL was changed after freeze for that alone; the freeze now stands at commit
+b91fa6b, at the same outline, 280.260 x 210.870 um (`flow/outline.toml`,
+`runs/rtl-freeze.rst`). The base was rebuilt at that outline, both ECO
+scripts were replayed on it, and each routed netlist was proved equal to its
+RTL; the scan shift, secure entry and exit, four-state reset and disturbance
+checks pass on all three (`runs/test-entry.rst`). The whole `make signoff`
+from a clean checkout with the release bars, which alone signs the design
+off, has not yet been run at this RTL. `signoff/pending` is empty.
 
-The RTL is frozen at commit c76dfaa. The outline that 56% of the free rows
-gives for it is 280.260 x 210.870 um, a die area of 59,098.4 um2
-(`flow/outline.toml`, `runs/rtl-freeze.rst`). Later changes of function are
-ECOs in `eco/`.
+Before the change, each part passed on its own: `SIGNOFF PASS smse` on the
+layout of RTL c76dfaa (`runs/signoff-third.rst`), `SIGNOFF PASS smse_eco1`
+and `SIGNOFF PASS smse_eco2` on the ECO layouts (`runs/eco1.rst`,
+`runs/eco2.rst`), and the same base layout again under the release bars
+(29 checks, at commit 5816ee2 with the die-area goal in force). The figures
+below are those of that layout and come from `build/signoff/full3` (flow of
+commit b305e76) and the ECO runs at 18244c5 and f943eba; the rebuilt layout's
+own timing is +17.0 ps setup at SS and +7.5 ps hold at FF.
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
 macros in place of the 34 that four lanes need (see the specification's size
 section).
-
-The figures below come from the layout of RTL commit c76dfaa built by the
-flow of commit b305e76 (sign-off output `build/signoff/full3`, recorded in
-`runs/signoff.csv`), and the own checks from the same layout. The ECO rows
-come from the sign-off runs at commits 18244c5 (ECO 1) and f943eba (ECO 2),
-also recorded in `runs/signoff.csv`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -83,7 +81,9 @@ step. All build output goes to `build/`.
 | `make test` | what CI runs: reference model tests, bench with mutants and coverage, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case, and for both ECOs the bench, the layout script, its layout gate, equivalence and the disturbance bound |
 | `make synth` | synthesis at SS into `build/synth/` |
 | `make final` | the flow through detailed routing, fill, the final netlist and GDS into `build/pnr/` |
-| `make views` | the hand-off views: abstract LEF, Liberty per corner, netlist, SPEF, SDC by mode |
+| `make views-all` | the hand-off views of the base and both ECO revisions (`views-base`, `views-eco1`, `views-eco2`) into `build/views/REVISION`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make lef-check` | each abstract against its routed DEF and the frozen outline |
+| `make release` | `make signoff` with the release bars at every level, then `make views-all` |
 | `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of both ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`) and their bad cases |
 | `make eco1`, `make eco2` | an ECO's patched copy of the tree: model tests, control unit testbench, bench with mutants and coverage, synthesis and cell count |
 | `make eco1-pnr`, `make eco2-pnr` | an ECO's script on the routed database (ECO 2 on ECO 1's), with GDS and timing, into `build/eco1/pnr` or `build/eco2/pnr` |
