@@ -270,9 +270,18 @@ foreach inst $macros {
 set blocked_guess [expr {[llength $column_names] * ($column_width + 2 * $macro_halo) * ($tallest + 2 * $macro_halo)}]
 set core_area [expr {$cell_area * 1.02 / $util_target + $blocked_guess}]
 
+# Once the outline is frozen, the die is taken as it stands in outline.toml
+# and the utilization follows the netlist, since the die is fixed for cost.
+set frozen_outline [read_outline $project_dir/flow/outline.toml]
+
 for {set round 1} {$round <= 6} {incr round} {
   set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  if {[llength $frozen_outline]} {
+    lassign $frozen_outline die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+  }
   set least_height [expr {$tallest + 2 * $macro_halo + 2 * $row_height}]
   if {$core_height < $least_height} {
     set core_height [snap [expr {$least_height + $row_height}] $row_height]
@@ -297,12 +306,12 @@ for {set round 1} {$round <= 6} {incr round} {
   set utilization [expr {($cell_area + $tap_area) / $row_area}]
   puts [format "floorplan round %d: core %.2f x %.2f um, rows %.0f um2, taps %.0f um2, utilization %.2f%%" \
     $round $core_width $core_height $row_area $tap_area [expr {100 * $utilization}]]
-  if {abs($utilization - $util_target) <= $util_tolerance} {
+  if {[llength $frozen_outline] || abs($utilization - $util_target) <= $util_tolerance} {
     break
   }
   set core_area [expr {$core_width * $core_height + ($cell_area + $tap_area) / $util_target - $row_area}]
 }
-if {abs($utilization - $util_target) > $util_tolerance} {
+if {![llength $frozen_outline] && abs($utilization - $util_target) > $util_tolerance} {
   error "utilization [format %.2f%% [expr {100 * $utilization}]] after $round rounds"
 }
 

@@ -85,6 +85,31 @@ set aspect 0.75
 # ring of die around the core, wide enough for the pin shapes
 set core_margin 1.08
 
+# The die of flow/outline.toml when it is frozen, as {width height} in um,
+# or an empty list while the outline still follows the netlist.
+proc read_outline {path} {
+  set table [dict create]
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(\w+)\s*=\s*([^#]*?)\s*(#.*)?$} $line -> key value]} {
+      dict set table $key $value
+    }
+  }
+  close $in
+  foreach key {frozen die_width_um die_height_um} {
+    if {![dict exists $table $key]} {
+      error "$path has no $key"
+    }
+  }
+  if {[dict get $table frozen] eq "false"} {
+    return {}
+  }
+  if {[dict get $table frozen] ne "true"} {
+    error "frozen in $path is neither true nor false"
+  }
+  return [list [dict get $table die_width_um] [dict get $table die_height_um]]
+}
+
 # The halo keeps rows off the macro edge, so pin access on M4 and the macro
 # grid's vias have room. Back-to-back columns abut and share no rows.
 set macro_halo 2.0

@@ -35,7 +35,7 @@ FLOW_SETTINGS = $(PLATFORM_DIR) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) $(LIB_SLO
 .PHONY: floorplan pdn place floorplan-ir floorplan-check-bad bumps
 
 # floorplan and pins
-INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl
+INPUTS_floorplan = $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/outline.toml
 SETTINGS_floorplan = $(FLOW_SETTINGS)
 
 floorplan: $(PNR_DIR)/1_2_pins.odb
