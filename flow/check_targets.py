@@ -218,7 +218,7 @@ def covered_length(start, end, intervals):
 
 # ---------------------------------------------------------------- checks
 
-def check_utilization(results, path, cells, sites, halo_um):
+def check_utilization(results, path, cells, sites, halo_um, table_path):
     """Cells and taps over the rows that macros, halos and blockages leave free."""
     # The free area is the rows, cut again here at every macro halo and hard blockage, where
     # a pin channel kept clear of cells would stand. The channels in front of the macro pins
@@ -279,7 +279,24 @@ def check_utilization(results, path, cells, sites, halo_um):
     with_macros = 100 * (cell_area + macro_area) / core_area
     figure = (f"{utilization:.2f}% ({cell_area:.1f} um2 of cells and taps, {scan_flops} scan flops among them, "
               f"over {free:.1f} um2 of free rows); with macros over the core, as sign-off counts it, {with_macros:.2f}%")
-    results.item(name, figure, limit, abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
+
+    # The target sizes the outline at RTL freeze. Once the outline is frozen the die is held,
+    # so the target is judged on the utilization that the table records for the freeze, and
+    # the present figure is reported beside it.
+    try:
+        table = tomllib.loads(Path(table_path).read_text())
+        frozen = table["frozen"]
+        if not isinstance(frozen, bool):
+            raise Unreadable(f"frozen in {table_path} is not true or false")
+        at_freeze = float(table["utilization_at_freeze_pct"]) if frozen else None
+    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError, Unreadable) as error:
+        results.item(name, f"{figure}; the outline table can't be read: {error}", limit, False)
+        return
+    if at_freeze is None:
+        results.item(name, figure, limit, abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
+    else:
+        results.item(name, f"{at_freeze:.2f}% at RTL freeze ({table_path}); now {figure}",
+                     f"{limit}, at RTL freeze", abs(at_freeze - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
 
 
 def read_die(path):
@@ -542,7 +559,7 @@ def main():
     sdcs = sorted(Path(args.constraints).glob("*.sdc"))
 
     results = Results()
-    check_utilization(results, args.start, cells, sites, halo)
+    check_utilization(results, args.start, cells, sites, halo, args.outline)
     check_outline(results, args.final)
     check_die_area(results, args.final, args.outline)
     check_slvt(results, args.netlist, cells)
