@@ -5,6 +5,19 @@ set_thread_count $threads
 
 read_db $pnr_dir/5_2_route.odb
 
+# threshold swaps of the closure stage
+set swaps [open $report_dir/closure_swaps.txt]
+foreach line [split [string trim [read $swaps]] \n] {
+  if {$line eq ""} { continue }
+  lassign $line name before after
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+    error "closure swap of $name from $before does not match the routed database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $after]
+}
+close $swaps
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $pnr_dir/final.odb

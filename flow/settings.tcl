@@ -389,6 +389,9 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set hold_margin 8.0
 set setup_margin 5.0
 
+# setup slack that the threshold swaps on the routed layout aim for
+set closure_setup_margin 5.0
+
 # slow and fast corners in one session, for the stages from the clock tree on
 proc read_corner_libraries {} {
   define_corners slow fast

@@ -126,8 +126,19 @@ $(PNR_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256
 	$(call pnr_stage,grt)
 	$(call pnr_stage,drt)
 
+# threshold swaps for the last setup misses, on the routed layout
+INPUTS_closure = $(PNR_DIR)/5_2_route.odb $(FLOW_SCRIPTS) $(SDC_FUNC) flow/closure.tcl
+SETTINGS_closure = $(FLOW_SETTINGS)
+
+.PHONY: closure
+
+closure: $(PNR_DIR)/reports/closure_swaps.txt
+
+$(PNR_DIR)/reports/closure_swaps.txt: $(STAMP_DIR)/closure.sha256
+	$(call pnr_stage,closure)
+
 # final database and netlist, parasitics, then timing in each mode at SS and FF
-INPUTS_final = $(PNR_DIR)/5_2_route.odb $(FLOW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/timing.tcl \
+INPUTS_final = $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/reports/closure_swaps.txt $(FLOW_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl flow/timing.tcl \
   flow/clock_report.tcl
 SETTINGS_final = $(FLOW_SETTINGS)
 VIEWS_DIR = build/views
