@@ -11,7 +11,8 @@ ECO_PNR_PATCHES_eco1 = eco/eco1.patch
 ECO_PNR_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PNR_BASE_eco1 = $(PNR_DIR)
 ECO_PNR_BASE_eco2 = build/eco1/pnr
-ECO_PNR_SCRIPTS = eco/edit.tcl eco/layout.tcl $(FLOW_SCRIPTS) flow/timing.tcl flow/clock_report.tcl
+ECO_PNR_SCRIPTS = eco/edit.tcl eco/layout.tcl $(FLOW_SCRIPTS) flow/timing.tcl flow/clock_report.tcl \
+  flow/closure.tcl flow/closure_apply.tcl
 
 # The layout scripts take PNR_DIR from the environment, and make leaves a private value that is
 # set through a pattern out of the environment, so the ECO's folders are set on these names.
@@ -53,6 +54,8 @@ $(addprefix build/$(1)/pnr/,$(ECO_PNR_OUTPUTS)) &: $(STAMP_DIR)/$(1)_pnr.sha256
 	mkdir -p build/$(1)/pnr/reports build/$(1)/views
 	ECO_BASE=$(ECO_PNR_BASE_$(1))/final.odb ECO_REGISTERS=build/$(1)-pnr/synth/registers.tsv \
 	  $$(call pnr_script,eco/$(1).tcl)
+	CLOSURE_DB=build/$(1)/pnr/final.odb $$(call pnr_stage,closure)
+	$$(call pnr_stage,closure_apply)
 	TIMING_MODE=func $$(call pnr_stage,timing)
 	mv build/$(1)/pnr/timing.log build/$(1)/pnr/timing_func.log
 	TIMING_MODE=shift $$(call pnr_stage,timing)

@@ -8,7 +8,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $pnr_dir/5_2_route.odb
+# the base's routed stage, or an ECO's final database
+read_db [env_or CLOSURE_DB $pnr_dir/5_2_route.odb]
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
