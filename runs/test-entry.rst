@@ -29,9 +29,25 @@ edges. The clear now empties it too, and the simulation passes.
 Rebuild at the frozen outline
 -----------------------------
 
-The base was rebuilt from synthesis at the same die (280.260 x 210.870 um),
-with the same scripts. A second build from a deleted synthesis stamp wrote a
-byte-identical ``final.def``.
+The first rebuild came out on a 278.910 x 209.790 um die. The floorplan had
+always sized the die from the netlist at 56% utilization, and the frozen
+outline was only the die that the netlist of c76dfaa gave; the smaller
+netlist gave a smaller die, which the die-area goal of the limits rejects.
+The floorplan now takes the die from ``flow/outline.toml`` once it is frozen,
+and the utilization follows the netlist (54.85% of the free rows, against
+55.91% for the netlist that sized the outline). The target check judges the
+56% at freeze, where it sized the die, and reports the present figure.
+
+At the frozen die the reset pin's path to ``tr_out_tvalid`` missed its
+budget by 5.5 ps at SS. The pin is on the south edge at x = 175 um and the
+output on the west edge, and the path runs through the test-mode bypass of
+the west reset synchronizer, which the constant ``test_mode`` does not cut
+because synthesis merged the bypass into an OA222 gate. A closure stage on
+the routed layout (``flow/closure.tcl``) now changes cells on failing paths
+to a faster threshold of the same footprint, so no wire moves, and the final
+stage applies the swaps. Five swaps, three of them on the reset pin's
+buffers, gave +5.9 ps. The ECO layouts run the same step on their final
+database.
 
 =====================================  ===============  ===============
 figure (flow's own timing)             route-third      rebuild
@@ -39,10 +55,15 @@ figure (flow's own timing)             route-third      rebuild
 RTL                                    c76dfaa          b91fa6b
 synthesized cells, macros aside        98,922           94,777
 flops                                  21,348           21,361
-setup, func, SS                        +18.6 ps         +17.0 ps
-hold, func, FF                         +6.5 ps          +7.5 ps
-hold cells after global route          8,323            7,639
-of them on scan links                  5,165            4,588
+die                                    280.260 x        280.260 x
+                                       210.870 um       210.870 um
+utilization at start of placement      55.91 %          54.85 %
+setup, func, SS                        +18.6 ps         +5.9 ps
+hold, func, FF                         +6.5 ps          +7.6 ps
+routed cells, fillers aside            122,229          124,620
+hold cells after global route          8,323            6,897
+of them on scan links                  5,165            4,152
+threshold swaps of the closure stage                    5
 router markers                         0                0
 =====================================  ===============  ===============
 
@@ -61,25 +82,26 @@ with its extracted parasitics. In the functional mode:
 =====================================  ======  =====  =========  ========
 source flop                            fanout  timed  setup SS   hold FF
 =====================================  ======  =====  =========  ========
-``u_test.u_test_sync.meta``            1       1      +767.8 ps  +18.5 ps
-``u_test.u_test_sync.sync_out``        6       6      +551.9 ps  +43.5 ps
-``u_test.key_clear[0]`` (mg_in)        256     256    +170.7 ps  +29.3 ps
-``u_test.key_clear[1]`` (control)      802     802    +143.2 ps  +71.7 ps
-``u_test.key_clear[2]`` (lane 0)       3,920   3,920  +112.6 ps  +38.6 ps
-``u_test.key_clear[3]`` (lane 1)       3,920   3,920  +132.4 ps  +32.3 ps
-``u_test.clear_in_force``              1       1      +740.5 ps  +19.3 ps
-``u_test.core_hold``                   4       4      +475.0 ps  +41.8 ps
-``u_core_reset`` hold                  8       8      +337.8 ps  +97.3 ps
-``u_west_reset`` hold                  2       2      +195.0 ps  +53.0 ps
-``u_east_reset`` hold                  3       3      +181.3 ps  +62.3 ps
+``u_test.u_test_sync.meta``            1       1      +765.9 ps  +18.5 ps
+``u_test.u_test_sync.sync_out``        6       6      +559.1 ps  +38.5 ps
+``u_test.key_clear[0]`` (mg_in)        256     256    +151.1 ps  +63.7 ps
+``u_test.key_clear[1]`` (control)      802     802    +123.6 ps  +70.1 ps
+``u_test.key_clear[2]`` (lane 0)       3,920   3,920  +101.3 ps  +54.2 ps
+``u_test.key_clear[3]`` (lane 1)       3,920   3,920  +127.0 ps  +49.8 ps
+``u_test.clear_in_force``              1       1      +768.3 ps  +18.3 ps
+``u_test.core_hold``                   4       4      +473.6 ps  +32.7 ps
+``u_core_reset`` hold                  8       8      +269.3 ps  +122.4 ps
+``u_west_reset`` hold                  2       2      +124.0 ps  +64.0 ps
+``u_east_reset`` hold                  3       3      +117.5 ps  +91.5 ps
 ``u_test.scan_open``                   1       0
 =====================================  ======  =====  =========  ========
 
-Every endpoint of the clear and the hold is timed, with at least +112.6 ps of
-setup slack at SS. ``scan_open`` reaches only the gate that joins it with
+Every endpoint of the clear and the hold is timed, with at least +101.3 ps of
+setup slack at SS (``make test-entry-paths`` on the layout at the frozen
+outline). ``scan_open`` reaches only the gate that joins it with
 ``scan_en``, which the functional mode holds at 0. In the shift mode the
 same script finds ``scan_open`` timed to all 20,217 core scan enables with
-+7.62 ns, and the clear timed to every key register as well, since the core
++7.81 ns, and the clear timed to every key register as well, since the core
 scan enable comes from a flop.
 
 Checks
@@ -109,21 +131,24 @@ routed netlists were proved equal to their patched RTL (``make eco1-equiv``,
 ``make eco2-equiv``). One script change was needed: the rebuilt base maps
 IRQ_STATUS and IRQ_MASK without the synchronous-reset flop, so ECO 2's new
 bit 8 flops now take the name that synthesis of the changed RTL gave them,
-whatever suffix it chose. ECO 1's ``[frozen]`` list names the nine gates that
-its script removes by their new names.
+whatever suffix it chose. ECO 1's ``[frozen]`` list names the six gates that
+its script removes by their new names. Without the closure step, ECO 1's
+layout missed setup by 3.1 ps on a path through its new commit logic.
 
-====================================  ============  ============
-figure (``make eco-disturbance``)     ECO 1         ECO 2
-====================================  ============  ============
-cells added                           220 (254)     39 (38)
-cells removed                         9 (9)         0 (0)
-cells resized, moved                  0, 0          0, 0
-nets rerouted                         554           59
-die and macros                        unchanged     unchanged
-setup, func, SS, flow                 +17.1 ps      +17.1 ps
-hold, func, FF, flow                  +7.5 ps       +7.5 ps
-====================================  ============  ============
+======================================  ============  ============
+figure (``make eco-disturbance``)       ECO 1         ECO 2
+======================================  ============  ============
+cells added                             256 (254)     77 (38)
+cells removed                           6 (9)         0 (0)
+cells resized (threshold swaps)         3             0
+cells moved                             0             0
+nets rerouted                           407           72
+die and macros                          unchanged     unchanged
+setup, func, SS, flow                   +5.9 ps       +5.9 ps
+hold, func, FF, flow                    +7.6 ps       +7.6 ps
+======================================  ============  ============
 
 Figures in parentheses are those of the first ECO runs on the old base
-("ECO 1: old key records rejected" and "ECO 2: replay flag and mask bit"). The ECO scan simulations pass the flush,
-entry and early tests on both netlists.
+("ECO 1: old key records rejected" and "ECO 2: replay flag and mask bit").
+The ECO scan simulations pass the flush, entry and early tests on both
+netlists.
