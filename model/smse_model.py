@@ -389,18 +389,30 @@ class Result:
     tr_out: list = field(default_factory=list)
     mg_out: list = field(default_factory=list)
     events: list = field(default_factory=list)
+    taken: bool = True
 
     def extend(self, other):
         self.tr_out += other.tr_out
         self.mg_out += other.mg_out
         self.events += other.events
+        self.taken = self.taken and other.taken
 
 
 class Engine:
-    """The engine after reset. Every input method returns a Result with the output frames it caused."""
+    """The engine after reset. Every input method returns a Result with the output frames it caused.
+
+    While the engine is in reset, in test mode or held after test mode, it takes no input: the
+    input methods return a Result with taken False and change nothing.
+    """
 
     def __init__(self, lanes=4):
         self.lanes = lanes
+        self.test_mode = False
+        self.in_reset = False
+        self.exit_hold = False
+        self._clear()
+
+    def _clear(self):
         self.sessions = [Session() for _ in range(256)]
         self.irq_status = 0
         self.irq_mask = 0
@@ -409,11 +421,45 @@ class Engine:
         self.open = None
         self.held = []
 
+    # reset and test mode
+
+    @property
+    def running(self):
+        return not (self.in_reset or self.test_mode or self.exit_hold)
+
+    def assert_reset(self):
+        """rst_core_n falls. The model clears at once what the engine clears by the end of its
+        reset sweep: every register, every session's keys, salts and context. A reset while
+        test_mode is low also ends the hold after test mode."""
+        self.in_reset = True
+        self._clear()
+        if not self.test_mode:
+            self.exit_hold = False
+
+    def release_reset(self):
+        self.in_reset = False
+
+    def reset(self):
+        self.assert_reset()
+        self.release_reset()
+
+    def set_test_mode(self, level):
+        """test_mode rises or falls. The streams are not modelled in test mode. A record or
+        configuration write in flight at the rise is lost. After the fall the engine is held
+        until rst_core_n is asserted, unless a reset is already asserted at the fall."""
+        level = bool(level)
+        if level and not self.test_mode:
+            self.open = None
+            self.held = []
+        elif self.test_mode and not level:
+            self.exit_hold = not self.in_reset
+        self.test_mode = level
+
     # status
 
     @property
     def mg_irq(self):
-        return bool(self.irq_status & self.irq_mask)
+        return self.running and bool(self.irq_status & self.irq_mask)
 
     @property
     def identity(self):
@@ -433,6 +479,8 @@ class Engine:
 
     def transport_in(self, packet):
         """One packet from tr_in: a 4-byte transport header and its payload."""
+        if not self.running:
+            return Result(taken=False)
         result = Result()
         packet = bytes(packet)
         header = parse_packet_header(packet + bytes(4))
@@ -552,6 +600,8 @@ class Engine:
 
     def management_in(self, frame):
         """One frame from mg_in: a descriptor and its payload, as the bytes of its beats."""
+        if not self.running:
+            return Result(taken=False)
         result = Result()
         frame = bytes(frame)
         if self.held:

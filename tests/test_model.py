@@ -451,3 +451,81 @@ def test_counters_wrap_at_32_bits():
     engine.counters["TAG_FAILURES"] = 2**32 - 1
     send(engine, record(1, key=KEY_TX))
     assert register(engine, m.REG_TAG_FAILURES) == 0
+
+
+# reset and test mode
+
+def assert_held(engine):
+    assert not engine.running and not engine.mg_irq
+    for result in (send(engine, record(5)),
+                   engine.management_in(m.wrap_request(3, 0, bytes(4))),
+                   engine.management_in(m.register_read(m.REG_IDENTITY)),
+                   engine.management_in(m.config_write(3, m.OBJ_STATE, 0, bytes(8)))):
+        assert not result.taken and (result.tr_out, result.mg_out, result.events) == ([], [], [])
+
+
+def assert_keys_gone(engine):
+    assert engine.running
+    assert engine.counters == {name: 0 for name in m.COUNTERS.values()} and engine.irq_status == 0
+
+    # no valid slot: the old key record ends at its header and the wrap is refused
+    result = send(engine, record(9))
+    assert result.taken and result.mg_out == [] and result.events == ["SESSION"]
+    refusal = engine.management_in(m.wrap_request(3, 0, bytes(4))).mg_out[0]
+    assert m.parse_descriptor(refusal).status == m.STATUS_SLOT
+    assert read(engine, 3, m.OBJ_STATE)[1] == bytes(16)
+    assert read(engine, 3, m.OBJ_SALT, m.selector(m.RECEIVE, 0))[1] == bytes(16)
+
+    # slots marked valid without a key load: the old key fails its tag, the zero key passes
+    engine.management_in(m.config_write(3, m.OBJ_STATE, 0, (0b0101).to_bytes(8, "little")))
+    assert send(engine, record(10)).events == ["TAG"]
+    assert unwrapped_sequences(send(engine, record(11, key=bytes(32), salt=bytes(12)))) == [11]
+    header, _, ok = m.open_record(bytes(32), bytes(12),
+                                  m.receive_record(engine.management_in(m.wrap_request(3, 0, b"x")).tr_out))
+    assert ok and header.sequence == 0
+
+
+def test_test_mode_exit_holds_until_reset():
+    engine = configured_engine()
+    engine.management_in(m.register_write(m.REG_IRQ_MASK, 0xFF))
+    engine.management_in(m.wrap_request(3, 1, bytes(4)))
+    assert engine.mg_irq
+    engine.set_test_mode(True)
+    assert not engine.running and not engine.mg_irq
+    engine.set_test_mode(False)
+    assert_held(engine)
+    engine.reset()
+    assert_keys_gone(engine)
+
+
+def test_reset_held_through_test_mode_exit():
+    engine = configured_engine()
+    engine.set_test_mode(True)
+    engine.assert_reset()
+    engine.set_test_mode(False)
+    assert not engine.running
+    engine.release_reset()
+    assert_keys_gone(engine)
+
+
+def test_reset_pulse_in_test_mode_keeps_hold():
+    engine = configured_engine()
+    engine.set_test_mode(True)
+    engine.reset()
+    engine.set_test_mode(False)
+    assert_held(engine)
+    engine.reset()
+    assert_keys_gone(engine)
+
+
+def test_record_in_flight_at_test_entry_is_lost():
+    engine = configured_engine()
+    packets = packets_of(record(1, plaintext=bytes(100)))
+    engine.transport_in(packets[0])
+    engine.set_test_mode(True)
+    engine.set_test_mode(False)
+    engine.reset()
+    result = m.Result()
+    for packet in packets[1:]:
+        result.extend(engine.transport_in(packet))
+    assert result.mg_out == [] and "FRAMING" in result.events
