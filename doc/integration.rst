@@ -261,19 +261,15 @@ any revision into the same floorplan.
 =================================  ========================  ========================
 figure                             ECO 1, on the base        ECO 2, on ECO 1
 =================================  ========================  ========================
-cells added                        254 (45 of them by        38
-                                   repair)
-cells removed, resized, moved      9, 0, 0                   0, 0, 0
-nets rerouted                      589                       80
+cells added                        256                       77
+cells removed                      6                         0
+cells resized, moved               3 (threshold swaps), 0    0, 0
+nets rerouted                      407                       72
 placement, clock tree, pins        unchanged                 unchanged
-setup at SS, hold at FF            +27.7 ps, +7.5 ps         +27.7 ps, +7.5 ps
-static drop, VDD and VSS           1.92 %, 1.35 %            1.92 %, 1.35 %
-run record                         *ECO 1: old key records   *ECO 2: replay flag
-                                   rejected*                 and mask bit*
 =================================  ========================  ========================
 
-These counts are those of the runs named and will be counted again on the
-rebuilt layouts.
+The counts are those of ``make eco-disturbance`` on the layouts of the
+frozen RTL (*Secure test entry and exit after freeze*).
 
 Open items
 ----------
@@ -287,14 +283,14 @@ Open items
   The chip's own DRC should cover the whole block.
 * The gate-level scan simulation shifts every chain and checks the secure test
   entry, but scan capture is not simulated.
-* The routed base layout has 8,323 hold buffers, 6.8 % of its 122,229 cells,
-  and 5,165 of them sit on scan links (*RTL freeze and outline*). The chains
-  are stitched by placement before the clock tree is built, so many links join
-  flops on distant clock leaves. Reordering the chains by clock leaf is left
-  as later area and power work.
-* On the second routed layout ``test_mode`` met an inverter directly, with no
-  port buffer (*Second routed layout*). On the layouts of the third whole
-  sign-off and both ECOs it drives a port buffer like every other input.
+* The routed base layout has 6,897 hold buffers, 5.5 % of its 124,620 cells
+  (fillers aside), and 4,152 of them sit on scan links (*Secure test entry
+  and exit after freeze*). The chains are stitched by placement before the
+  clock tree is built, so many links join flops on distant clock leaves.
+  Reordering the chains by clock leaf is left as later area and power work.
+* ``test_mode`` drives a port buffer like every other input on the layouts
+  of all three revisions. On the second routed layout it had met an
+  inverter directly (*Second routed layout*).
 * ``make target-check`` reports a path skew of 176.5 ps on clk_core at SS,
   27 ps of uncertainty included, between a control register of a lane's
   hold-buffer ring and the clock gate of a buffer entry, which the tree
