@@ -12,3 +12,9 @@ route-third,c76dfaa,route,18.60,0,6.52,,0,122229,42235,netlist of c76dfaa (test-
 signoff-third,b305e76,signoff,27.68,0,7.46,0,0,122229,42235,SIGNOFF PASS (28 checks); RTL c76dfaa; IR 1.92/1.35 %; 238.9 mW
 eco1,18244c5,eco,27.67,0,7.46,0,0,122474,,SIGNOFF PASS smse_eco1 (29 checks); 254 cells added, 9 removed, 0 moved
 eco2,f943eba,eco,27.67,0,7.46,0,0,122512,,SIGNOFF PASS smse_eco2 (29 checks); 38 cells added, 0 moved, on ECO 1's database
+release-trial,5816ee2,signoff,27.68,0,7.46,0,0,122229,42235,signoff --release on the layout of RTL c76dfaa with the die-area goal in force: SIGNOFF PASS (29 checks); 64 min at -j 8
+rebuild-die,8810708,route,17.05,0,7.49,,0,,,RTL b91fa6b (synchronized test entry and exit); die 278.910 x 209.790 um sized from the netlist instead of the frozen outline; rejected by the die-area goal
+rebuild-outline,5bf6933,route,-5.47,-14.7,7.63,,0,124620,41598,die from flow/outline.toml (280.260 x 210.870 um); utilization 54.85 %; rst_core_n to tr_out_tvalid misses by 5.5 ps
+rebuild-closure,6f91c6c,route,5.91,0,7.63,,0,124620,41598,closure stage: 5 threshold swaps on the routed layout; 6897 hold cells (4152 on scan links)
+eco1-replay,fe07c2c,eco,5.91,0,7.63,,0,124870,,ECO 1 on the rebuilt base: 256 cells added, 6 removed, 3 threshold swaps, 0 moved; equivalent to its RTL
+eco2-replay,fe07c2c,eco,5.87,0,7.63,,0,124947,,ECO 2 on ECO 1: 77 cells added, 0 moved; equivalent to its RTL
