@@ -22,21 +22,25 @@ freeze found the secure test entry and exit unsafe (design review T-1, T-2),
 and the gate-level scan simulation of the fix found one more leak (S-3). The
 RTL was changed after freeze for that alone; the freeze now stands at commit
 b91fa6b, at the same outline, 280.260 x 210.870 um (`flow/outline.toml`,
-`runs/rtl-freeze.rst`). The base was rebuilt at that outline, both ECO
-scripts were replayed on it, and each routed netlist was proved equal to its
-RTL; the scan shift, secure entry and exit, four-state reset and disturbance
-checks pass on all three (`runs/test-entry.rst`). The whole `make signoff`
-from a clean checkout with the release bars, which alone signs the design
-off, has not yet been run at this RTL. `signoff/pending` is empty.
+`runs/rtl-freeze.rst`). The base was rebuilt at that outline, with a new
+closure stage of threshold swaps on the routed layout, both ECO scripts were
+replayed on it, and each routed netlist was proved equal to its RTL. The
+scan shift, secure entry and exit, four-state reset, target and disturbance
+checks pass on all three (`runs/test-entry.rst`). Sign-off runs of the
+figure checks alone (size, placement, routing, power, slack) passed on all
+three and renewed `runs/signoff.csv`. The whole `make release` from a clean
+checkout, which alone signs the design off, has not yet finished at this
+RTL. `signoff/pending` is empty.
 
 Before the change, each part passed on its own: `SIGNOFF PASS smse` on the
 layout of RTL c76dfaa (`runs/signoff-third.rst`), `SIGNOFF PASS smse_eco1`
 and `SIGNOFF PASS smse_eco2` on the ECO layouts (`runs/eco1.rst`,
 `runs/eco2.rst`), and the same base layout again under the release bars
-(29 checks, at commit 5816ee2 with the die-area goal in force). The figures
-below are those of that layout and come from `build/signoff/full3` (flow of
-commit b305e76) and the ECO runs at 18244c5 and f943eba; the rebuilt layout's
-own timing is +17.0 ps setup at SS and +7.5 ps hold at FF.
+(29 checks, at commit 5816ee2 with the die-area goal in force). The table
+below still gives the figures of that layout (`build/signoff/full3`, flow
+of commit b305e76); on the rebuilt layout the flow's own timing reads +5.9 ps
+setup at SS and +7.6 ps hold at FF, and sign-off's slack check +14.5 ps and
++6.1 ps.
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
