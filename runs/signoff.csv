@@ -29,17 +29,17 @@ smse_eco1,synth_cells,96192
 smse_eco1,timed_endpoints,112573
 smse_eco1,wire_length_um,1.29694e+06
 smse_eco2,bench_block_cycles,41
-smse_eco2,cell_area_um2,18105
+smse_eco2,cell_area_um2,17471
 smse_eco2,core_area_um2,58042.3
 smse_eco2,die_area_um2,59098.4
-smse_eco2,eco_cells_added_or_moved,38
+smse_eco2,eco_cells_added_or_moved,77
 smse_eco2,excepted_endpoints,2592
 smse_eco2,exceptions,12
-smse_eco2,hold_slack_ns,0.007456
+smse_eco2,hold_slack_ns,0.006111
 smse_eco2,max_delays_ns,11.909
 smse_eco2,period_ns,0.909
-smse_eco2,power_mw,238.928
-smse_eco2,setup_slack_ns,0.027666
-smse_eco2,synth_cells,98524
+smse_eco2,power_mw,236.617
+smse_eco2,setup_slack_ns,0.014469
+smse_eco2,synth_cells,100189
 smse_eco2,timed_endpoints,112583
-smse_eco2,wire_length_um,1.3521e+06
+smse_eco2,wire_length_um,1.29765e+06
