@@ -188,8 +188,8 @@ and at most 400 cells added or moved. Their ``[frozen]`` table compares the
 ECO's final layout with the one below it (the base's routed database for ECO
 1, ECO 1's for ECO 2) and keeps placement, the clock tree, pins, pin order and
 outline, which holds the macros and the pass-through flops where they are.
-The new flops are excepted, and for ECO 1 the nine gates that its script
-removes. The layout files that they name under ``build/eco1/pnr`` and
+The new flops are excepted, and for ECO 1 the gates that its script
+removes (six on the base of the frozen RTL). The layout files that they name under ``build/eco1/pnr`` and
 ``build/eco2/pnr`` are written by the ECO scripts (see Layout).
 
 These were run on the patched copies:
@@ -242,20 +242,28 @@ the ECO's own cells and touched nets, reroutes the touched nets incrementally,
 and fills again. ECO 1 starts from the base's routed database and ECO 2 from
 ECO 1's.
 
+A closure step then runs on each ECO's final database, as on the base:
+cells on paths that miss setup change to a faster threshold of the same
+footprint, so no wire moves.
+
 ================================  ======================  ======================
 figure                            ECO 1 (against base)    ECO 2 (against ECO 1)
 ================================  ======================  ======================
-cells added                       254 (45 of them by      38
-                                  repair)
-cells removed                     9, left without a load  0
-cells resized or moved            0                       0
-new flops                         16, on chains 17 to 19  2, on chains 15 and 18
-nets rerouted                     589                     80
-setup at SS, flow timing          +18.6 ps, unchanged     +18.6 ps, unchanged
-hold at FF, flow timing           +6.5 ps, unchanged      +6.5 ps, unchanged
-router markers                    0                       0
+cells added                       256 (47 of them by      77 (35 of them by
+                                  repair)                 repair)
+cells removed                     6, left without a load  0
+cells resized                     3 (threshold swaps)     0
+cells moved                       0                       0
+new flops                         16, on chains 14 to 17  2, on chain 16
+nets rerouted                     407                     72
+setup at SS, flow timing          +5.9 ps, unchanged      +5.9 ps, unchanged
+hold at FF, flow timing           +7.6 ps, unchanged      +7.6 ps, unchanged
 die and macros                    unchanged               unchanged
 ================================  ======================  ======================
+
+These are the layouts of the frozen RTL (commit b91fa6b), which the run
+record *Secure test entry and exit after freeze* describes. The first ECO
+runs, on the layout of c76dfaa, added 254 and 38 cells.
 
 ``eco/pnr.mk`` holds the targets: ``eco1-pnr`` and ``eco2-pnr`` build the
 patched copies, their synthesis and the ECO layouts with their GDS,
