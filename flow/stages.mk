@@ -100,7 +100,8 @@ $(PNR_DIR)/final.png: $(STAMP_DIR)/final_picture.sha256
 floorplan-check-bad:
 	@mkdir -p $(PNR_DIR)
 	@if $(PYTHON) flow/check_floorplan.py --start tests/cases/floorplan_bad.def \
-	    --placed tests/cases/floorplan_bad.def > $(PNR_DIR)/floorplan_bad.log 2>&1; then \
+	    --placed tests/cases/floorplan_bad.def --outline tests/cases/floorplan_bad_outline.toml \
+	    > $(PNR_DIR)/floorplan_bad.log 2>&1; then \
 	  echo "the floorplan check passed the bad case"; exit 1; fi
 	@grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $(PNR_DIR)/floorplan_bad.log || \
 	  { echo "the floorplan check did not finish on the bad case"; tail -5 $(PNR_DIR)/floorplan_bad.log; exit 1; }
