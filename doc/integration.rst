@@ -10,9 +10,9 @@ revisions ship, the base and two functional ECOs, with the same outline, pins,
 macros and clock tree.
 
 Each measured figure below names the run record in ``runs/`` that it comes
-from. Those runs were made on the layouts of RTL commit c76dfaa, before the
-test-mode change described under Test mode, so the layout figures will be
-measured again on the rebuilt layouts.
+from. The layout figures are those of the first whole run from a clean
+checkout, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
+says otherwise.
 
 Outline
 -------
@@ -102,10 +102,10 @@ VSS    24     15.13 to 265.13     17.935 to 167.935    648
 The specification allows a static drop of 3 % per rail at this level, counted
 from the bump pads (``signoff/smse.limits.toml``). The package and bumps add
 their own drop on top, so the chip's budget must leave the block its 3 %. The
-third whole sign-off measured 1.92 % on VDD (13.5 mV of 0.70 V, at a key
-macro) and 1.35 % on VSS (run record *Third whole sign-off*), and both ECO
-runs read the same. Power on the workload was 238.9 mW at
-TT. The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
+first whole run from a clean checkout measured 1.92 % on VDD (13.5 mV of
+0.70 V, at a key macro) and 1.35 % on VSS at all three revisions (run record
+*First whole run from a clean checkout*). Power on the workload was 236.6 mW
+at TT. The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
 as the specification gives, so power and drop are estimates.
 
 Clocks and resets
@@ -247,6 +247,16 @@ SDC       one for each mode (func and shift), with the port delays as numbers
 on a moved or missing pin, a changed layer, a wrong outline, or a missing
 obstruction layer or supply pin.
 
+The Liberty models the functional mode. Its input checks and minimum period
+carry the block's derates (5 %, and 10 % on the SRAMs), its clock-to-output
+arcs carry none, and only the minimum period holds the clock uncertainty.
+``scan_en`` and ``test_mode`` have no arcs, because that mode holds them by
+case analysis, and neither have the unread inputs ``mg_in_tkeep[14:0]``.
+Every figure of a path through an SRAM is an estimate, since the SRAMs have a
+typical view only. ASAP7 has one set of extraction rules, so the three SPEF
+files carry the same parasitics. The file and cell names follow the
+revision (``smse_eco1_ss.lib`` and so on), and the cell is ``smse`` in each.
+
 ECO revisions
 -------------
 
@@ -276,13 +286,16 @@ Open items
 
 * The SRAM macros have a typical timing model only, which the constraints
   derate by 10 % in place of 5 %. Paths through the SRAMs are therefore
-  estimates at SS and FF, in the block's timing and in its views (*Third whole
-  sign-off*).
-* The DRC deck ran on 128 of the die's 638 windows, and the 16 rule classes
-  that stock ASAP7 blocks also break are not judged (*Third whole sign-off*).
+  estimates at SS and FF, in the block's timing and in its views (*First whole
+  run from a clean checkout*).
+* The DRC deck ran on 128 of the die's 638 windows, and the 15 rule classes
+  that stock ASAP7 blocks also break are not judged (*First whole run from a
+  clean checkout*).
   The chip's own DRC should cover the whole block.
 * The gate-level scan simulation shifts every chain and checks the secure test
-  entry, but scan capture is not simulated.
+  entry and exit, but scan capture is not simulated, and ``test_mode``
+  changing close to a clock edge is covered only by the synchronizer's
+  timing.
 * The routed base layout has 6,897 hold buffers, 5.5 % of its 124,620 cells
   (fillers aside), and 4,152 of them sit on scan links (*Secure test entry
   and exit after freeze*). The chains are stitched by placement before the
