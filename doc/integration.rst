@@ -304,9 +304,10 @@ Open items
 * ``test_mode`` drives a port buffer like every other input on the layouts
   of all three revisions. On the second routed layout it had met an
   inverter directly (*Second routed layout*).
-* ``make target-check`` reports a path skew of 176.5 ps on clk_core at SS,
-  27 ps of uncertainty included, between a control register of a lane's
-  hold-buffer ring and the clock gate of a buffer entry, which the tree
-  reaches early (layout of the third whole sign-off). The specification gives
-  no skew budget, so the figure is reported and not judged. Setup and hold
-  on that path are met.
+* ``make target-check`` reports a path skew of 177.2 ps on clk_core at SS,
+  27 ps of uncertainty included, on a path from a register to a clock gate,
+  which the tree reaches early, against 36.5 ps over all registers (*First
+  whole run from a clean checkout*). On the layout of c76dfaa the worst such
+  path ran from a control register of a lane's hold-buffer ring to the clock
+  gate of a buffer entry. The specification gives no skew budget, so the
+  figure is reported and not judged. Setup and hold on that path are met.
