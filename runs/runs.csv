@@ -18,3 +18,6 @@ rebuild-outline,5bf6933,route,-5.47,-14.7,7.63,,0,124620,41598,die from flow/out
 rebuild-closure,6f91c6c,route,5.91,0,7.63,,0,124620,41598,closure stage: 5 threshold swaps on the routed layout; 6897 hold cells (4152 on scan links)
 eco1-replay,fe07c2c,eco,5.91,0,7.63,,0,124870,,ECO 1 on the rebuilt base: 256 cells added, 6 removed, 3 threshold swaps, 0 moved; equivalent to its RTL
 eco2-replay,fe07c2c,eco,5.87,0,7.63,,0,124947,,ECO 2 on ECO 1: 77 cells added, 0 moved; equivalent to its RTL
+whole-first,34de844,signoff,14.51,0,6.11,0,0,124620,41598,make release from a clean clone (2 h 26 min): SIGNOFF FAIL smse 28 passed; only record failed (excepted_endpoints 2572 against 2592 recorded); IR 1.92/1.35 %; 236.6 mW; own checks all pass
+whole-first-eco1,34de844,signoff,14.51,0,6.11,0,0,124870,,same run: SIGNOFF FAIL smse_eco1 29 passed; only record failed (same figure); 256 added 6 removed 3 resized 0 moved
+whole-first-eco2,34de844,signoff,14.47,0,6.11,0,0,124947,,same run: SIGNOFF FAIL smse_eco2 29 passed; only record failed (same figure); 77 added 0 moved
