@@ -3,7 +3,7 @@ smse,bench_block_cycles,41
 smse,cell_area_um2,17433.1
 smse,core_area_um2,58042.3
 smse,die_area_um2,59098.4
-smse,excepted_endpoints,2592
+smse,excepted_endpoints,2572
 smse,exceptions,12
 smse,hold_slack_ns,0.006109
 smse,max_delays_ns,11.909

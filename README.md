@@ -8,7 +8,7 @@ host-DMA to flash back-end buses pass north to south through two register
 stages each way. It is one flat ASAP7 block at 1.1 GHz with two AEAD lanes and
 30 SRAM macros.
 
-![routed layout](runs/route-third.png)
+![routed layout of ECO 2, the last revision](runs/route-frozen.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 the ports, formats and rules (`interface.rst`), the units
@@ -17,60 +17,81 @@ design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
 ## Status
 
-The design is **not signed off** at the current RTL. A read-through after
-freeze found the secure test entry and exit unsafe (design review T-1, T-2),
-and the gate-level scan simulation of the fix found one more leak (S-3). The
-RTL was changed after freeze for that alone; the freeze now stands at commit
-b91fa6b, at the same outline, 280.260 x 210.870 um (`flow/outline.toml`,
-`runs/rtl-freeze.rst`). The base was rebuilt at that outline, with a new
-closure stage of threshold swaps on the routed layout, both ECO scripts were
-replayed on it, and each routed netlist was proved equal to its RTL. The
-scan shift, secure entry and exit, four-state reset, target and disturbance
-checks pass on all three (`runs/test-entry.rst`). Sign-off runs of the
-figure checks alone (size, placement, routing, power, slack) passed on all
-three and renewed `runs/signoff.csv`. The whole `make release` from a clean
-checkout, which alone signs the design off, has not yet finished at this
-RTL. `signoff/pending` is empty.
+The design is **not signed off**, and release 1.0 has not been made. The
+first whole run from a clean checkout (`make release` at commit 34de844,
+`runs/whole-run-first.rst`) passed every design check at all three levels,
+the base and both ECO revisions, and every one of the project's own scripts
+and their bad cases. Each level failed only the `record` check, on one
+figure: 2,572 endpoints under the reset pins' exceptions against 2,592
+recorded. The count fell because the RTL change after freeze lets the
+constant `test_mode` cut the core reset synchronizer's test bypass in the
+functional mode, as intended, and the figure runs that renewed
+`runs/signoff.csv` after that change had left the `exceptions` check out.
+The base figure has since been recorded again by a run of that check alone
+with `--record`. The two ECO revisions' rows stand in `signoff/pending` until
+their runs are recorded too. A second whole run is then needed to sign the
+design off and make the release.
 
-Before the change, each part passed on its own: `SIGNOFF PASS smse` on the
-layout of RTL c76dfaa (`runs/signoff-third.rst`), `SIGNOFF PASS smse_eco1`
-and `SIGNOFF PASS smse_eco2` on the ECO layouts (`runs/eco1.rst`,
-`runs/eco2.rst`), and the same base layout again under the release bars
-(29 checks, at commit 5816ee2 with the die-area goal in force). The table
-below still gives the figures of that layout (`build/signoff/full3`, flow
-of commit b305e76); on the rebuilt layout the flow's own timing reads +5.9 ps
-setup at SS and +7.6 ps hold at FF, and sign-off's slack check +14.5 ps and
-+6.1 ps.
+A read-through after freeze had found the secure test entry and exit unsafe
+(design review T-1, T-2), and the gate-level scan simulation of the fix found
+one more leak (S-3). The RTL was changed after freeze for that alone; the
+freeze now stands at commit b91fa6b, at the same outline, 280.260 x 210.870
+um (`flow/outline.toml`, `runs/rtl-freeze.rst`, `runs/test-entry.rst`). The
+base was rebuilt at that outline with a new closure stage of threshold swaps
+on the routed layout, and both ECO scripts were replayed on it.
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
 macros in place of the 34 that four lanes need (see the specification's size
 section).
 
+The figures below all come from that whole run at commit 34de844
+(`build/signoff/smse`, `smse_eco1`, `smse_eco2` and the own checks of the
+same run).
+
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +27.7 ps worst slack (func; shift +7.52 ns) | sign-off `slack` |
+| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +14.5 ps worst slack (func; shift +7.51 ns) | sign-off `slack` |
 | clk_dp setup | 1000 ps | met, inside the figure above | sign-off `slack` |
-| hold at FF, 8 ps uncertainty | 0 ps | +7.5 ps (+13.7 ps at SS) | sign-off `slack` |
-| port budgets (410, 365, 500 ps) | from the mean clock arrival | met | sign-off `slack`, `sdc`, `clocks` |
-| slew, capacitance, fanout | Liberty limits | no violator (worst slew 289 of 320 ps), every switching port buffered | sign-off `electrical` |
-| SLVT cells | at most 35% | 11.55% of 122,229 routed cells (11.6% at synthesis) | `make target-check` |
+| hold at FF, 8 ps uncertainty | 0 ps | +6.1 ps (+22.5 ps at SS) | sign-off `slack` |
+| port budgets (410, 365, 500 ps) | from the mean clock arrival | met, worst +27.6 ps (`rst_core_n` to `tr_out_tvalid`) | sign-off `slack`, `sdc`, `clocks` |
+| slew, capacitance, fanout | Liberty limits | no violator (worst slew 292 of 320 ps), every switching port buffered | sign-off `electrical` |
+| SLVT cells | at most 35% | 10.63% of the 114,698 cells with a function | `make target-check` |
 | static IR drop per rail | at most 3% | 1.92% VDD, 1.35% VSS | sign-off `ir` |
 | throughput `block_cycles` | at most 41.0 | 41.00 | sign-off `goals`, bench run `workload` |
-| utilization at start of placement | 56% | 55.91% | `make target-check` |
-| outline | about 4:3 wide | 280.260 x 210.870 um, height over width 0.752 | `make target-check` |
-| standard cells | about 80,000 (estimate) | 98,922 synthesized, 122,229 routed | sign-off `size`, `runs/runs.csv` |
-| router DRC, overflow | none | 0 markers, no overflow | flow run route-third |
+| utilization at start of placement | 56%, fixed at RTL freeze | 55.91% at freeze (netlist of c76dfaa), 54.85% for the frozen RTL at the same die | `make target-check` |
+| outline | about 4:3 wide, frozen | 280.260 x 210.870 um (59,098.4 um2), height over width 0.752 | sign-off `goals`, `make target-check` |
+| standard cells | about 80,000 (estimate) | 94,777 synthesized, 114,698 placed cells with a function (124,620 with taps) | sign-off `size`, `placement` |
+| router DRC, overflow | none | 0 markers, no overflow | sign-off `routing` |
 | DRC (KLayout deck) | no class of error beyond a stock block's | pass (128 of 638 windows) | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
 | gate-level simulation | pass | pass | sign-off `gatesim` |
-| scan shift through every chain, secure test entry | pass | pass, 43 chains | `make scan-sim` |
+| scan shift through every chain, secure test entry and exit | pass | pass on all three revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
 | four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| power | (reported) | 238.9 mW on the workload at TT | sign-off `power` |
-| ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 254 added, 9 removed, 0 moved; setup +27.7 ps, hold +7.5 ps, IR 1.92% and 1.35% | `runs/eco1.rst` |
-| ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 38 added, 0 moved; setup +27.7 ps, hold +7.5 ps, IR 1.92% and 1.35% | `runs/eco2.rst` |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
+| power | (reported) | 236.6 mW on the workload at TT | sign-off `power` |
+| ECO 1 | signed off, at most 400 cells added or moved | all design checks pass, `record` fails as above; 256 added, 6 removed, 3 resized, 0 moved | sign-off `smse_eco1` |
+| ECO 2 | signed off, at most 400 cells added or moved | all design checks pass, `record` fails as above; 77 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2` |
+| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all three revisions; the LEF check passes 27 of 27 items on each | `make views-all`, `make lef-check` |
+
+Open items, besides the second whole run:
+
+- The hold cells are 6,897 of the 124,620 routed cells (5.5%), 4,152 of them
+  on scan links, because the chains are stitched by placement before the
+  clock tree. Reordering the chains by clock leaf is later area and power
+  work (integration notes).
+- Three control mutants survive in the sign-off's draw, each with its reason
+  in `tb/README.rst`. The test controller's mutants that act only while
+  `test_mode` is 1 or on what a chain shifts out are caught by the gate-level
+  scan simulation, not at the ports.
+- Scan capture is not simulated, and `test_mode` changing close to a clock
+  edge is covered by the synchronizer's timing only.
+- Paths through the SRAMs rest on a typical-only timing model and are
+  estimates, and the DRC deck runs on 128 of the die's 638 windows.
+- A path skew of 177.2 ps on clk_core at SS, on a path from a register to a
+  clock gate, is reported by the target check and not judged, since the
+  specification gives no skew budget (36.5 ps over all registers).
 
 ## Building
 
@@ -88,7 +109,8 @@ step. All build output goes to `build/`.
 | `make views-all` | the hand-off views of the base and both ECO revisions (`views-base`, `views-eco1`, `views-eco2`) into `build/views/REVISION`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make lef-check` | each abstract against its routed DEF and the frozen outline |
 | `make release` | `make signoff` with the release bars at every level, then `make views-all` |
-| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of both ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`) and their bad cases |
+| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of both ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`), the ECO disturbance bound, the abstracts against their DEF, and their bad cases |
+| `make test-entry-paths` | the timed paths of the test controller's clear and hold on the routed layout, with their slack |
 | `make eco1`, `make eco2` | an ECO's patched copy of the tree: model tests, control unit testbench, bench with mutants and coverage, synthesis and cell count |
 | `make eco1-pnr`, `make eco2-pnr` | an ECO's script on the routed database (ECO 2 on ECO 1's), with GDS and timing, into `build/eco1/pnr` or `build/eco2/pnr` |
 | `make eco1-equiv`, `make eco2-equiv`, `make eco-disturbance` | the ECO netlists against the patched RTL, and the cells each ECO adds, removes and moves |
