@@ -18,7 +18,7 @@ smse_eco1,cell_area_um2,17464.9
 smse_eco1,core_area_um2,58042.3
 smse_eco1,die_area_um2,59098.4
 smse_eco1,eco_cells_added_or_moved,256
-smse_eco1,excepted_endpoints,2592
+smse_eco1,excepted_endpoints,2572
 smse_eco1,exceptions,12
 smse_eco1,hold_slack_ns,0.006109
 smse_eco1,max_delays_ns,11.909
@@ -33,7 +33,7 @@ smse_eco2,cell_area_um2,17471
 smse_eco2,core_area_um2,58042.3
 smse_eco2,die_area_um2,59098.4
 smse_eco2,eco_cells_added_or_moved,77
-smse_eco2,excepted_endpoints,2592
+smse_eco2,excepted_endpoints,2572
 smse_eco2,exceptions,12
 smse_eco2,hold_slack_ns,0.006111
 smse_eco2,max_delays_ns,11.909

@@ -67,9 +67,9 @@ the core reset synchronizer. With the synchronizer's new hold term, synthesis
 maps that bypass so that the constant ``test_mode`` cuts it, as it should:
 in the functional mode the reset pin reaches the units only through the
 synchronizer. The change is intended, so the figure was recorded again in a
-run of the ``exceptions`` check alone with ``--record``, which read 2,572 on
-the base (71 minutes, most of it the audit). The same runs for the two ECO
-revisions stand in ``signoff/pending`` until they are recorded.
+run of the ``exceptions`` check alone with ``--record`` at each level, which
+read 2,572 on the base and on both ECO revisions (about 71 minutes each,
+most of it the audit). The next whole run compares against these.
 
 Figures
 -------

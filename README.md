@@ -27,10 +27,10 @@ recorded. The count fell because the RTL change after freeze lets the
 constant `test_mode` cut the core reset synchronizer's test bypass in the
 functional mode, as intended, and the figure runs that renewed
 `runs/signoff.csv` after that change had left the `exceptions` check out.
-The base figure has since been recorded again by a run of that check alone
-with `--record`. The two ECO revisions' rows stand in `signoff/pending` until
-their runs are recorded too. A second whole run is then needed to sign the
-design off and make the release.
+The figure has since been recorded again at all three levels by runs of
+that check alone with `--record` (2,572 each), and `signoff/pending` is
+empty. A second whole run from a clean checkout is needed to sign the design
+off and make the release; it takes about two and a half hours here.
 
 A read-through after freeze had found the secure test entry and exit unsafe
 (design review T-1, T-2), and the gate-level scan simulation of the fix found
