@@ -10,9 +10,10 @@ revisions ship, the base and two functional ECOs, with the same outline, pins,
 macros and clock tree.
 
 Each measured figure below names the run record in ``runs/`` that it comes
-from. The layout figures are those of the first whole run from a clean
-checkout, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
-says otherwise.
+from. The layout figures are those of the release run, ``make release`` from
+a clean checkout of commit 1ebbd10 with SIGNOFF PASS at all three levels, on
+the layouts of the frozen RTL (commit b91fa6b), unless a figure says
+otherwise (run record *Release 1.0*).
 
 Outline
 -------
@@ -102,9 +103,8 @@ VSS    24     15.13 to 265.13     17.935 to 167.935    648
 The specification allows a static drop of 3 % per rail at this level, counted
 from the bump pads (``signoff/smse.limits.toml``). The package and bumps add
 their own drop on top, so the chip's budget must leave the block its 3 %. The
-first whole run from a clean checkout measured 1.92 % on VDD (13.5 mV of
-0.70 V, at a key macro) and 1.35 % on VSS at all three revisions (run record
-*First whole run from a clean checkout*). Power on the workload was 236.6 mW
+release run measured 1.92 % on VDD (13.5 mV of 0.70 V, at a key macro) and
+1.35 % on VSS at all three revisions (run record *Release 1.0*). Power on the workload was 236.6 mW
 at TT. The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
 as the specification gives, so power and drop are estimates.
 
@@ -256,6 +256,10 @@ Every figure of a path through an SRAM is an estimate, since the SRAMs have a
 typical view only. ASAP7 has one set of extraction rules, so the three SPEF
 files carry the same parasitics. The file and cell names follow the
 revision (``smse_eco1_ss.lib`` and so on), and the cell is ``smse`` in each.
+Each corner's model is written in a layout session of its own with only that
+corner's libraries loaded, so the FF model carries the fast clock-to-output
+that hold at the chip needs, and from the functional SDC without its
+``set_driving_cell``, so that no arc counts the driver of the clock port.
 
 ECO revisions
 -------------
@@ -286,11 +290,9 @@ Open items
 
 * The SRAM macros have a typical timing model only, which the constraints
   derate by 10 % in place of 5 %. Paths through the SRAMs are therefore
-  estimates at SS and FF, in the block's timing and in its views (*First whole
-  run from a clean checkout*).
+  estimates at SS and FF, in the block's timing and in its views (*Release 1.0*).
 * The DRC deck ran on 128 of the die's 638 windows, and the 15 rule classes
-  that stock ASAP7 blocks also break are not judged (*First whole run from a
-  clean checkout*).
+  that stock ASAP7 blocks also break are not judged (*Release 1.0*).
   The chip's own DRC should cover the whole block.
 * The gate-level scan simulation shifts every chain and checks the secure test
   entry and exit, but scan capture is not simulated, and ``test_mode``
@@ -300,14 +302,19 @@ Open items
   (fillers aside), and 4,152 of them sit on scan links (*Secure test entry
   and exit after freeze*). The chains are stitched by placement before the
   clock tree is built, so many links join flops on distant clock leaves.
-  Reordering the chains by clock leaf is left as later area and power work.
+  The release run's layout is that layout, byte for byte. Reordering the
+  chains by clock leaf is left as later area and power work.
 * ``test_mode`` drives a port buffer like every other input on the layouts
   of all three revisions. On the second routed layout it had met an
   inverter directly (*Second routed layout*).
 * ``make target-check`` reports a path skew of 177.2 ps on clk_core at SS,
   27 ps of uncertainty included, on a path from a register to a clock gate,
-  which the tree reaches early, against 36.5 ps over all registers (*First
-  whole run from a clean checkout*). On the layout of c76dfaa the worst such
+  which the tree reaches early, against 36.5 ps over all registers (*Release
+  1.0*). On the layout of c76dfaa the worst such
   path ran from a control register of a lane's hold-buffer ring to the clock
   gate of a buffer entry. The specification gives no skew budget, so the
   figure is reported and not judged. Setup and hold on that path are met.
+* Hold at FF is met with +6.1 ps inside the block. Timing the block flat at
+  the chip can read hold a few picoseconds worse than the block alone, so the
+  chip should time the block's port paths at FF with its own tree and not
+  count on more than that margin.

@@ -21,3 +21,6 @@ eco2-replay,fe07c2c,eco,5.87,0,7.63,,0,124947,,ECO 2 on ECO 1: 77 cells added, 0
 whole-first,34de844,signoff,14.51,0,6.11,0,0,124620,41598,make release from a clean clone (2 h 26 min): SIGNOFF FAIL smse 28 passed; only record failed (excepted_endpoints 2572 against 2592 recorded); IR 1.92/1.35 %; 236.6 mW; own checks all pass
 whole-first-eco1,34de844,signoff,14.51,0,6.11,0,0,124870,,same run: SIGNOFF FAIL smse_eco1 29 passed; only record failed (same figure); 256 added 6 removed 3 resized 0 moved
 whole-first-eco2,34de844,signoff,14.47,0,6.11,0,0,124947,,same run: SIGNOFF FAIL smse_eco2 29 passed; only record failed (same figure); 77 added 0 moved
+release-1.0,1ebbd10,signoff,14.51,0,6.11,0,0,124620,41598,make release from a clean clone (2 h 34 min): SIGNOFF PASS smse with --release (29 passed); own checks 15 passed 0 failed; views of three revisions built; IR 1.92/1.35 %; 236.6 mW
+release-1.0-eco1,1ebbd10,signoff,14.51,0,6.11,0,0,124870,,same run: SIGNOFF PASS smse_eco1 with --release (30 passed); 256 added 6 removed 3 resized 0 moved
+release-1.0-eco2,1ebbd10,signoff,14.47,0,6.11,0,0,124947,,same run: SIGNOFF PASS smse_eco2 with --release (30 passed); 77 added 0 moved

@@ -35,10 +35,15 @@ The own checks of the same run all passed, so ``make signoff`` closed with
    RESET X PASS
    target-check: 22 passed, 0 failed
    the target check fails every item of the bad case for its own reason: 0 passed, 14 failed
-   DISTURBANCE PASS: 256 cells added, resized or moved (at most 400), die and macros unchanged
+   DISTURBANCE PASS: 259 cells added, resized or moved (at most 400), die and macros unchanged
    DISTURBANCE PASS: 77 cells added, resized or moved (at most 400), die and macros unchanged
    lef-check: 27 passed, 0 failed for each of the three revisions
    the LEF check fails the bad case for each of its faults: 19 passed, 8 failed
+
+The first ECO's disturbance line was first written here as 256, the count of
+added cells alone. The check counts the 3 threshold swaps too, and prints 259
+for that layout: so it did in the working build and in the release run
+(*Release 1.0*), on the same bytes. This run's own log was not kept.
 
 The scan simulation passed on the base and on both ECO netlists, and the bad
 cases of the scan, reset, target, disturbance and LEF checks each failed as

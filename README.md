@@ -8,44 +8,54 @@ host-DMA to flash back-end buses pass north to south through two register
 stages each way. It is one flat ASAP7 block at 1.1 GHz with two AEAD lanes and
 30 SRAM macros.
 
-![routed layout of ECO 2, the last revision](runs/route-frozen.png)
+![routed layout of ECO 2, the last revision, as the release run at commit 1ebbd10 built it (flow/picture.py)](runs/route-frozen.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 the ports, formats and rules (`interface.rst`), the units
 (`microarchitecture.rst`), the integration notes (`integration.rst`), the
 design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
-## Status
+## Status: release 1.0
 
-The design is **not signed off**, and release 1.0 has not been made. The
-first whole run from a clean checkout (`make release` at commit 34de844,
-`runs/whole-run-first.rst`) passed every design check at all three levels,
-the base and both ECO revisions, and every one of the project's own scripts
-and their bad cases. Each level failed only the `record` check, on one
-figure: 2,572 endpoints under the reset pins' exceptions against 2,592
-recorded. The count fell because the RTL change after freeze lets the
-constant `test_mode` cut the core reset synchronizer's test bypass in the
-functional mode, as intended, and the figure runs that renewed
-`runs/signoff.csv` after that change had left the `exceptions` check out.
-The figure has since been recorded again at all three levels by runs of
-that check alone with `--record` (2,572 each), and `signoff/pending` is
-empty. A second whole run from a clean checkout is needed to sign the design
-off and make the release; it takes about two and a half hours here.
+The design is **signed off**, and this is release 1.0. One `make release`
+from a clean checkout of commit 1ebbd10 (`runs/release-1.0.rst`, 2 hours 34
+minutes) built every level to GDS from the sources and gave SIGNOFF PASS
+with the sign-off's release bars at all three levels, with the die-area goal
+in force:
+
+```
+SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+Every one of the project's own checks and their bad cases passed in the same
+run (`make signoff`: 15 passed, 0 failed), and `signoff/pending` is empty.
+
+What ships: three revisions with the same outline, pins, macros and clock
+tree, the base (`smse`), ECO 1 (`smse_eco1`, on the base) and ECO 2
+(`smse_eco2`, on ECO 1, so it holds both changes). Each comes with its views,
+which `make views-all` builds into `build/views/REVISION` and which are not
+committed: GDS, abstract LEF, routed netlist, SPEF and Liberty at SS, TT and
+FF, and the SDC of the functional and shift modes. How chip integration uses
+them is in the integration notes.
 
 A read-through after freeze had found the secure test entry and exit unsafe
 (design review T-1, T-2), and the gate-level scan simulation of the fix found
 one more leak (S-3). The RTL was changed after freeze for that alone; the
-freeze now stands at commit b91fa6b, at the same outline, 280.260 x 210.870
-um (`flow/outline.toml`, `runs/rtl-freeze.rst`, `runs/test-entry.rst`). The
-base was rebuilt at that outline with a new closure stage of threshold swaps
-on the routed layout, and both ECO scripts were replayed on it.
+freeze stands at commit b91fa6b, at the same outline, 280.260 x 210.870 um
+(`flow/outline.toml`, `runs/rtl-freeze.rst`, `runs/test-entry.rst`). The
+first whole run from a clean checkout, at commit 34de844
+(`runs/whole-run-first.rst`), failed only the `record` check on the endpoint
+count under the reset pins' exceptions, which that change had moved; the
+count was recorded again before the release run.
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
 macros in place of the 34 that four lanes need (see the specification's size
 section).
 
-The figures below all come from that whole run at commit 34de844
+The figures below all come from the release run at commit 1ebbd10
 (`build/signoff/smse`, `smse_eco1`, `smse_eco2` and the own checks of the
 same run).
 
@@ -71,11 +81,11 @@ same run).
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
 | power | (reported) | 236.6 mW on the workload at TT | sign-off `power` |
-| ECO 1 | signed off, at most 400 cells added or moved | all design checks pass, `record` fails as above; 256 added, 6 removed, 3 resized, 0 moved | sign-off `smse_eco1` |
-| ECO 2 | signed off, at most 400 cells added or moved | all design checks pass, `record` fails as above; 77 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2` |
+| ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 256 added, 6 removed, 3 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
+| ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 77 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
 | views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all three revisions; the LEF check passes 27 of 27 items on each | `make views-all`, `make lef-check` |
 
-Open items, besides the second whole run:
+Open items, none of them a sign-off miss:
 
 - The hold cells are 6,897 of the 124,620 routed cells (5.5%), 4,152 of them
   on scan links, because the chains are stitched by placement before the
