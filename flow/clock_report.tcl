@@ -71,10 +71,18 @@ proc clock_report {file_name} {
   puts [read [set in [open $file_name]]][close $in]
 }
 
-# Hold cells by what the end of their chain feeds: macro inputs, scan inputs, data inputs
+# Hold cells by what the end of their chain feeds (scan link, flop data, macro input, other),
+# with their area, and the scan links by clock leaf: a link whose two flops hang on
+# different leaves sees the skew between those leaves at FF.
 proc hold_cell_report {file_name} {
-  set counts [dict create macro 0 scan 0 data 0 other 0]
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set kinds {scan_link data macro other}
+  foreach kind $kinds {
+    set count($kind) 0
+    set area($kind) 0.0
+  }
+  foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} { continue }
     set kind other
     set current $inst
@@ -93,7 +101,7 @@ proc hold_cell_report {file_name} {
         } elseif {[[$cell getMaster] isBlock]} {
           set kind macro
         } elseif {[[$load getMTerm] getName] eq "SI"} {
-          set kind scan
+          set kind scan_link
         } elseif {$kind eq "other" && [[$load getMTerm] getName] eq "D"} {
           set kind data
         }
@@ -101,13 +109,90 @@ proc hold_cell_report {file_name} {
       if {$kind ne "other" || $next eq ""} { break }
       set current $next
     }
-    dict incr counts $kind
+    set master [$inst getMaster]
+    incr count($kind)
+    set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
+
+  # scan links: each scan input traced back through buffers to the flop before it
+  set links 0
+  set cross {}
+  set same_buffers 0
+  set cross_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm SI] getNet]
+    set buffers 0
+    set launch ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} { break }
+      set cell [$driver getInst]
+      if {[string match SDFH* [[$cell getMaster] getName]]} {
+        set launch $cell
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { break }
+      if {[string match hold* [$cell getName]]} { incr buffers }
+      set net [[$cell findITerm A] getNet]
+    }
+    if {$launch eq ""} { continue }
+    incr links
+    set capture_leaf [[[hold_report_driver [[$inst findITerm CLK] getNet]] getInst] getName]
+    set launch_leaf [[[hold_report_driver [[$launch findITerm CLK] getNet]] getInst] getName]
+    if {$capture_leaf eq $launch_leaf} {
+      incr same_buffers $buffers
+    } else {
+      incr cross_buffers $buffers
+      lappend cross [list $launch $inst $buffers]
+    }
+  }
+
+  set skews {}
+  set late 0
+  foreach entry $cross {
+    lassign $entry launch capture
+    set launch_pin [get_pins [$launch getName]/CLK]
+    set capture_pin [get_pins [$capture getName]/CLK]
+    set clock [get_name [lindex [get_property $capture_pin clocks] 0]]
+    set launch_latency [clock_pin_latency $launch_pin $clock fast]
+    set capture_latency [clock_pin_latency $capture_pin $clock fast]
+    if {$launch_latency eq "" || $capture_latency eq ""} {
+      error "no clock arrival at FF on the scan link from [$launch getName]"
+    }
+    set skew [expr {$capture_latency - $launch_latency}]
+    lappend skews $skew
+    if {$skew > 0} { incr late }
+  }
+
   set out [open $file_name w]
-  dict for {kind count} $counts {
-    puts $out [format "%-6s %6d" $kind $count]
+  puts $out [format "%-10s %6s %9s" class count area_um2]
+  set total 0
+  set total_area 0.0
+  foreach kind $kinds {
+    puts $out [format "%-10s %6d %9.2f" $kind $count($kind) $area($kind)]
+    incr total $count($kind)
+    set total_area [expr {$total_area + $area($kind)}]
   }
-  puts $out [format "%-6s %6d" total [tcl::mathop::+ {*}[dict values $counts]]]
+  puts $out [format "%-10s %6d %9.2f" total $total $total_area]
+  puts $out ""
+  puts $out [format "scan links: %d, %d of them across two clock leaves" $links [llength $cross]]
+  puts $out [format "hold cells on scan links of one leaf: %d, across two leaves: %d" $same_buffers $cross_buffers]
+  if {[llength $skews]} {
+    lassign [clock_statistics $skews] number low mean high
+    puts $out [format "skew at FF across two leaves (capture less launch): min %.1f mean %.1f max %.1f ps, %d links capture later" \
+      $low $mean $high $late]
+  }
   close $out
   puts [read [set in [open $file_name]]][close $in]
+}
+
+proc hold_report_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "net [$net getName] has no driver"
 }

@@ -16,6 +16,9 @@ foreach corner {slow fast} {
 }
 
 clock_report $report_dir/final_clocks_$mode.rpt
+if {$mode eq "func"} {
+  hold_cell_report $report_dir/final_hold_cells.rpt
+}
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     > $report_dir/final_setup_${mode}_$corner.rpt
