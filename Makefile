@@ -127,8 +127,9 @@ no-flow:
 	@echo "no layout stage is defined (FLOW_LAST in flow/stages.mk)"; exit 1
 
 FLOORPLAN_CHECK_ARGS ?= $(PLACED_DEF)
+FLOORPLAN_CHECK_INPUTS ?=
 
-floorplan-check: $(PLACED_DEF)
+floorplan-check: $(PLACED_DEF) $(FLOORPLAN_CHECK_INPUTS)
 	@test -f flow/check_floorplan.py || { echo "flow/check_floorplan.py is not in this checkout"; exit 1; }
 	@test -n "$(PLACED_DEF)" || { echo "no placed DEF is defined (PLACED_DEF in flow/stages.mk)"; exit 1; }
 	$(PYTHON) flow/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)

@@ -500,6 +500,7 @@ def main():
     parser.add_argument("--start", default=os.path.join(pnr_dir, "2_2_scan.def"),
                         help="DEF at the start of placement, with scan flops and taps")
     parser.add_argument("--placed", default=os.path.join(pnr_dir, "3_place.def"))
+    parser.add_argument("--chains", help="DEF whose scan chains are checked, the placed one by default")
     parser.add_argument("--outline", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.toml"),
                         help="table of the die outline")
     args = parser.parse_args()
@@ -534,7 +535,7 @@ def main():
     keepouts = check_macros(findings, placed, cells, settings, lanes)
     check_regions(findings, placed, cells, keepouts, settings)
     check_pins(findings, placed, settings)
-    check_chains(findings, placed, cells, settings, dp_chains)
+    check_chains(findings, Def(args.chains) if args.chains else placed, cells, settings, dp_chains)
     check_routing(findings, placed)
 
     print("%d passed, %d failed" % (findings.passed, findings.failed))

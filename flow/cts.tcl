@@ -1,4 +1,4 @@
-# Clock trees: register trees for clk_core and clk_dp, SRAM clocks hung early on them, then setup and hold repair at SS and FF
+# Clock trees: register trees for clk_core and clk_dp, SRAM clocks hung early on them, scan chains by leaf, then setup and hold repair at SS and FF
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/clock_report.tcl
@@ -252,6 +252,12 @@ set file [open $report_dir/cts_macro_clocks.rpt w]
 puts $file [format "%-46s %-30s %7s %7s %6s" macro tree_net tap_ps macro_ps reach_um]
 puts $file [join [lsort $hookups] \n]
 close $file
+
+# ---------------------------------------------------------------- scan chains by leaf
+
+source $flow_dir/scan_leaf_stitch.tcl
+global_connect
+detailed_placement
 
 # ---------------------------------------------------------------- budgets on the built tree
 

@@ -1,4 +1,5 @@
-# Scan stitching by location, one clock a chain, sourced by place.tcl after global placement
+# Scan stitching by location, one clock a chain, sourced by place.tcl after global placement;
+# the clock tree stage stitches the chains again by leaf
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -86,7 +87,7 @@ proc output_net {inst} {
 }
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set report [open $report_dir/scan_chains.rpt w]
+set report [open $report_dir/scan_chains_place.rpt w]
 puts $report "chain clock length first last"
 set index 0
 foreach chain $chains {

@@ -20,8 +20,8 @@
 #   1_2_pins        pins
 #   2_1_pdn         power grid (with bumps.txt, the bump centres)
 #   2_2_scan        scan flops swapped in
-#   3_place         placed, stitched and repaired (with 3_place.v)
-#   4_cts           clock trees, SRAM clocks on the register tree, repair at SS and FF
+#   3_place         placed, stitched by location and repaired (with 3_place.v)
+#   4_cts           clock trees, SRAM clocks on the register tree, chains stitched by leaf, repair at SS and FF
 #   5_1_grt         global routes (with 5_1_grt.guide) and repair on them
 #   5_2_route       detailed routes and fillers
 #   final           final.odb, final.def, final.v, final.spef and final.gds
@@ -62,7 +62,7 @@ SETTINGS_place = $(FLOW_SETTINGS)
 
 place: $(PNR_DIR)/3_place.def
 
-$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.odb $(PNR_DIR)/reports/scan_chains.rpt &: $(STAMP_DIR)/place.sha256
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.odb $(PNR_DIR)/reports/scan_chains_place.rpt &: $(STAMP_DIR)/place.sha256
 	$(call pnr_stage,place)
 
 # drop estimate on the placed floorplan, fed at the bump pads
@@ -109,12 +109,13 @@ floorplan-check-bad:
 .PHONY: cts route final views
 
 # clock trees
-INPUTS_cts = $(PNR_DIR)/3_place.odb $(FLOW_SCRIPTS) $(SDC_FUNC) flow/cts.tcl flow/clock_report.tcl
+INPUTS_cts = $(PNR_DIR)/3_place.odb $(FLOW_SCRIPTS) $(SDC_FUNC) flow/cts.tcl flow/scan_leaf_stitch.tcl \
+  flow/clock_report.tcl
 SETTINGS_cts = $(FLOW_SETTINGS)
 
 cts: $(PNR_DIR)/4_cts.odb
 
-$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha256
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def $(PNR_DIR)/reports/scan_chains.rpt &: $(STAMP_DIR)/cts.sha256
 	$(call pnr_stage,cts)
 
 # global and detailed routing
@@ -169,7 +170,9 @@ FLOW_LAST = final
 PLACED_DEF = $(PNR_DIR)/3_place.def
 FLOW_FINAL = $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 EQUIV_NETLIST = $(PNR_DIR)/final.v
-FLOORPLAN_CHECK_ARGS = --start $(PNR_DIR)/2_2_scan.def --placed $(PLACED_DEF)
+# The clock tree stage stitches the chains again by leaf, so the scan targets are held on its DEF.
+FLOORPLAN_CHECK_ARGS = --start $(PNR_DIR)/2_2_scan.def --placed $(PLACED_DEF) --chains $(PNR_DIR)/4_cts.def
+FLOORPLAN_CHECK_INPUTS = $(PNR_DIR)/4_cts.def
 
 # Paths from the test controller's flops and the reset synchronizers' hold
 # flops to their loads on the routed layout, with their slack, in each mode
