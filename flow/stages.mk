@@ -183,3 +183,13 @@ test-entry-paths: $(PNR_DIR)/final.def
 	  TIMING_MODE=$$mode $(PNR) -log $(PNR_DIR)/test_entry_paths_$$mode.log flow/test_entry_paths.tcl > /dev/null || exit 1; \
 	  cat $(PNR_DIR)/reports/test_entry_paths_$$mode.rpt; \
 	done
+
+# Hold studies of a layout: the hold slack at FF of every endpoint on a checkpoint
+# (HOLD_CHECKPOINT, 5_1_grt by default, on global-route parasitics), for
+# flow/hold_correlation.py against the sign-off's timing, and the hold buffers of
+# the routed layout by the path that each pads.
+.PHONY: hold-study
+
+hold-study: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/final.def
+	$(call pnr_stage,hold_correlation)
+	$(call pnr_stage,hold_sources)
