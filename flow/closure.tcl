@@ -36,6 +36,101 @@ report_worst_slack -min
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves \
   -setup_margin $closure_setup_margin -verbose
 
+# ---------------------------------------------------------------- power recovery
+
+# The repairs before routing move cells to SLVT wherever that pays for slack
+# and area, on paths that meet too. On the base, an SLVT cell whose outputs
+# keep a wide setup slack at SS goes back to LVT, which takes internal and
+# leakage power off it. LVT to RVT saved next to nothing on the workload and
+# slowed a path that sign-off read 10 ps later than this stage. Swaps that
+# bring a path under the recovery margin, or under the worst slack before
+# recovery where that is lower, are taken back, so the setup slack that the
+# repairs won stays. An ECO's closure swaps for setup alone, since each swap
+# counts against its bound.
+set recover_slack 40.0
+set recovery_margin 15.0
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} { return "" }
+  set slower [[ord::get_db] findMaster ${stem}L]
+  return [expr {$slower eq "NULL" ? "" : $slower}]
+}
+
+proc output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack eq "" || $slack eq "INF"} { continue }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc worst_setup {} {
+  return [lindex [lsort -real [lmap path [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+    get_property $path slack }]] 0]
+}
+
+proc recovery_misses {} {
+  return [find_timing_paths -path_delay max -scenes slow -slack_max $::recovery_floor \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+
+if {![info exists ::env(CLOSURE_DB)]} {
+  set recovery_floor [expr {min($recovery_margin, [worst_setup])}]
+  set swapped [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [regexp {^clk} [$inst getName]]} { continue }
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} { continue }
+    set slack [output_slack $inst]
+    if {$slack eq "" || $slack < $recover_slack} { continue }
+    set slower [slower_master [$master getName]]
+    if {$slower eq ""} { continue }
+    dict set swapped [$inst getName] $master
+    $inst swapMaster $slower
+  }
+
+  # Swapped cells on late paths go back: first those whose own output is
+  # late, then, while a path stays late through a load change alone, every
+  # swapped cell on it or on its nets.
+  set taken_back 0
+  for {set pass 0} {$pass < 100} {incr pass} {
+    set late {}
+    dict for {name master} $swapped {
+      set slack [output_slack [$block findInst $name]]
+      if {$slack ne "" && $slack < $recovery_floor} { lappend late $name }
+    }
+    if {![llength $late]} {
+      foreach path [recovery_misses] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} { continue }
+          lappend late [[sta::sta_to_db_inst [$pin instance]] getName]
+          foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            if {![$other is_top_level_port]} {
+              lappend late [[sta::sta_to_db_inst [$other instance]] getName]
+            }
+          }
+        }
+      }
+      set late [lsearch -all -inline -exact -not [lmap name [lsort -unique $late] {
+        expr {[dict exists $swapped $name] ? $name : ""}}] ""]
+    }
+    if {![llength $late]} { break }
+    foreach name $late {
+      [$block findInst $name] swapMaster [dict get $swapped $name]
+      dict unset swapped $name
+      incr taken_back
+    }
+  }
+  if {[llength [recovery_misses]]} {
+    error "power recovery left setup under [format %.2f $recovery_floor] ps"
+  }
+  puts [format "closure: power recovery down to %.2f ps, %d cells from SLVT to LVT, %d taken back" \
+    $recovery_floor [dict size $swapped] $taken_back]
+}
+
 set swaps [open $report_dir/closure_swaps.txt w]
 set count 0
 foreach inst [$block getInsts] {

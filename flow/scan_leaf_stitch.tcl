@@ -192,6 +192,43 @@ proc nearest_walk {flops x y} {
   return $walk
 }
 
+# A nearest-neighbour walk leaves crossings behind. Reversing a stretch of
+# the walk wherever that shortens it (2-opt) removes them; the first flop
+# stays where the walk entered the leaf.
+proc untangle {walk} {
+  set count [llength $walk]
+  if {$count < 4} { return $walk }
+  set points [lmap flop $walk { centre $flop }]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      lassign [lindex $points $i] ax ay
+      lassign [lindex $points [expr {$i + 1}]] bx by
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] cx cy
+        set before $ab
+        set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $points [expr {$j + 1}]] dx dy
+          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+          set after [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set first [expr {$i + 1}]
+          set walk [lreplace $walk $first $j {*}[lreverse [lrange $walk $first $j]]]
+          set points [lreplace $points $first $j {*}[lreverse [lrange $points $first $j]]]
+          lassign [lindex $points $first] bx by
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $walk
+}
+
 foreach clock {clk_dp clk_core} {
   set indices $chain_indices($clock)
   set count [llength $indices]
@@ -203,7 +240,7 @@ foreach clock {clk_dp clk_core} {
       lassign [centre [lindex $leaf_flops($key) 0]] x y
       set y 0
     }
-    set walk [nearest_walk $leaf_flops($key) $x $y]
+    set walk [untangle [nearest_walk $leaf_flops($key) $x $y]]
     lappend sequence {*}$walk
     lassign [centre [lindex $walk end]] x y
   }
