@@ -244,26 +244,31 @@ ECO 1's.
 
 A closure step then runs on each ECO's final database, as on the base:
 cells on paths that miss setup change to a faster threshold of the same
-footprint, so no wire moves.
+footprint, so no wire moves. The base's closure also takes SLVT cells with
+wide slack back to LVT, but an ECO's closure does not, since every swap would
+count against its bound.
 
 ================================  ======================  ======================
 figure                            ECO 1 (against base)    ECO 2 (against ECO 1)
 ================================  ======================  ======================
-cells added                       256 (47 of them by      77 (35 of them by
+cells added                       275 (66 of them by      81 (39 of them by
                                   repair)                 repair)
 cells removed                     6, left without a load  0
-cells resized                     3 (threshold swaps)     0
+cells resized                     0                       0
 cells moved                       0                       0
-new flops                         16, on chains 14 to 17  2, on chain 16
-nets rerouted                     407                     72
-setup at SS, flow timing          +5.9 ps, unchanged      +5.9 ps, unchanged
-hold at FF, flow timing           +7.6 ps, unchanged      +7.6 ps, unchanged
+new flops                         16, on chains 15 and    2, on chain 17
+                                  16
+nets rerouted                     396                     79
+setup at SS, flow timing          +9.4 ps (base +15.2)    +9.3 ps
+hold at FF, flow timing           +4.2 ps, unchanged      +4.2 ps, unchanged
 die and macros                    unchanged               unchanged
 ================================  ======================  ======================
 
-These are the layouts of the frozen RTL (commit b91fa6b), which the run
-record *Secure test entry and exit after freeze* describes. The first ECO
-runs, on the layout of c76dfaa, added 254 and 38 cells.
+These are the layouts of release 1.1, on the base whose scan chains are
+stitched by clock leaf (run record *Scan chains by clock leaf*). On the
+layouts of release 1.0, ECO 1 added 256 cells and resized 3, and ECO 2 added
+77 (35 of them by repair). The first ECO runs, on the layout of c76dfaa,
+added 254 and 38 cells.
 
 ``eco/pnr.mk`` holds the targets: ``eco1-pnr`` and ``eco2-pnr`` build the
 patched copies, their synthesis and the ECO layouts with their GDS,

@@ -210,9 +210,9 @@ Test
 ----
 
 Scan is full: every flop but the reset synchronizers and the test controller
-is swapped for a scan flop after the floorplan and stitched by location after
-global placement, with separate chains for each clock and about 500 flops a
-chain (chains 0 to 2 on ``clk_dp``, 3 to 42 on ``clk_core``). ``test_mode``
+is swapped for a scan flop after the floorplan and stitched once the clock
+tree is built, leaf by leaf, with separate chains for each clock and about
+500 flops a chain (chains 0 to 2 on ``clk_dp``, 3 to 42 on ``clk_core``). ``test_mode``
 bypasses the reset synchronizers. Clock gates with a test enable sit in front
 of each lane's state, key stream and Poly1305 registers and of the buffer
 interfaces.

@@ -10,17 +10,25 @@ route-second,a7f275c,route,33.66,0,7.87,,0,113763,41579,extracted; func at SS an
 signoff-second,6dfc1a3,signoff,47.11,0,7.75,0,0,,58369,whole sign-off; all design checks pass; grid ir record rows stale; IR 1.79/1.38 %
 route-third,c76dfaa,route,18.60,0,6.52,,0,122229,42235,netlist of c76dfaa (test-entry clears; test controller off the chains); 98922 synthesized cells; 8323 hold cells (5165 on scan links); die 280.26 x 210.87
 signoff-third,b305e76,signoff,27.68,0,7.46,0,0,122229,42235,SIGNOFF PASS (28 checks); RTL c76dfaa; IR 1.92/1.35 %; 238.9 mW
-eco1,18244c5,eco,27.67,0,7.46,0,0,122474,,SIGNOFF PASS smse_eco1 (29 checks); 254 cells added, 9 removed, 0 moved
-eco2,f943eba,eco,27.67,0,7.46,0,0,122512,,SIGNOFF PASS smse_eco2 (29 checks); 38 cells added, 0 moved, on ECO 1's database
+eco1,18244c5,eco,27.67,0,7.46,0,0,122474,,"SIGNOFF PASS smse_eco1 (29 checks); 254 cells added, 9 removed, 0 moved"
+eco2,f943eba,eco,27.67,0,7.46,0,0,122512,,"SIGNOFF PASS smse_eco2 (29 checks); 38 cells added, 0 moved, on ECO 1's database"
 release-trial,5816ee2,signoff,27.68,0,7.46,0,0,122229,42235,signoff --release on the layout of RTL c76dfaa with the die-area goal in force: SIGNOFF PASS (29 checks); 64 min at -j 8
 rebuild-die,8810708,route,17.05,0,7.49,,0,,,RTL b91fa6b (synchronized test entry and exit); die 278.910 x 209.790 um sized from the netlist instead of the frozen outline; rejected by the die-area goal
 rebuild-outline,5bf6933,route,-5.47,-14.7,7.63,,0,124620,41598,die from flow/outline.toml (280.260 x 210.870 um); utilization 54.85 %; rst_core_n to tr_out_tvalid misses by 5.5 ps
 rebuild-closure,6f91c6c,route,5.91,0,7.63,,0,124620,41598,closure stage: 5 threshold swaps on the routed layout; 6897 hold cells (4152 on scan links)
-eco1-replay,fe07c2c,eco,5.91,0,7.63,,0,124870,,ECO 1 on the rebuilt base: 256 cells added, 6 removed, 3 threshold swaps, 0 moved; equivalent to its RTL
-eco2-replay,fe07c2c,eco,5.87,0,7.63,,0,124947,,ECO 2 on ECO 1: 77 cells added, 0 moved; equivalent to its RTL
+eco1-replay,fe07c2c,eco,5.91,0,7.63,,0,124870,,"ECO 1 on the rebuilt base: 256 cells added, 6 removed, 3 threshold swaps, 0 moved; equivalent to its RTL"
+eco2-replay,fe07c2c,eco,5.87,0,7.63,,0,124947,,"ECO 2 on ECO 1: 77 cells added, 0 moved; equivalent to its RTL"
 whole-first,34de844,signoff,14.51,0,6.11,0,0,124620,41598,make release from a clean clone (2 h 26 min): SIGNOFF FAIL smse 28 passed; only record failed (excepted_endpoints 2572 against 2592 recorded); IR 1.92/1.35 %; 236.6 mW; own checks all pass
 whole-first-eco1,34de844,signoff,14.51,0,6.11,0,0,124870,,same run: SIGNOFF FAIL smse_eco1 29 passed; only record failed (same figure); 256 added 6 removed 3 resized 0 moved
 whole-first-eco2,34de844,signoff,14.47,0,6.11,0,0,124947,,same run: SIGNOFF FAIL smse_eco2 29 passed; only record failed (same figure); 77 added 0 moved
 release-1.0,1ebbd10,signoff,14.51,0,6.11,0,0,124620,41598,make release from a clean clone (2 h 34 min): SIGNOFF PASS smse with --release (29 passed); own checks 15 passed 0 failed; views of three revisions built; IR 1.92/1.35 %; 236.6 mW
 release-1.0-eco1,1ebbd10,signoff,14.51,0,6.11,0,0,124870,,same run: SIGNOFF PASS smse_eco1 with --release (30 passed); 256 added 6 removed 3 resized 0 moved
 release-1.0-eco2,1ebbd10,signoff,14.47,0,6.11,0,0,124947,,same run: SIGNOFF PASS smse_eco2 with --release (30 passed); 77 added 0 moved
+hold-study-1.0,1ebbd10,route,,,,,,124620,41598,release 1.0 layout read again: 6897 hold cells (413.2 um2); 4152 on scan links; 9770 of 21306 scan links across two leaves (runs/hold-study.rst)
+leaf-stitch-1,982ab8c+,route,17.57,0,7.62,0,0,,41424,working tree: chains by leaf without link buffers; flow timing on extracted wires; 3257 hold cells (345 scan); 25332 cells resized by the tree stage's repair
+leaf-stitch-2,30db6fa,signoff,22.80,0,7.97,,,111184,,partial sign-off (size placement power slack electrical); link buffers over 30 um; 3298 hold cells (385 scan); 237.06 mW; 15311 SLVT cells
+recovery-5ps,18e9406+,signoff,10.14,0,7.90,,,111184,,working tree: SLVT to LVT and LVT to RVT at 40 ps slack down to the 5 ps closure margin; 20497 swaps; 236.57 mW
+recovery-two-step,18e9406+,signoff,10.16,0,7.90,,,111184,,working tree: as recovery-5ps with two steps at 80 ps; 19798 swaps; 236.58 mW
+leaf-2opt,18e9406+,signoff,4.79,0,7.15,,,111309,,working tree: 2-opt within leaves; recovery as recovery-two-step; 3351 hold cells (355 scan); 236.34 mW; sign-off reads a path 10 ps below the flow
+recovery-floor-15,18e9406+,signoff,4.70,0,7.04,,,111309,,working tree: recovery floor 15 ps or the slack before; 17332 swaps; 236.40 mW
+slvt-to-lvt,e13c53b,signoff,22.54,0,7.33,,,111309,,partial sign-off: SLVT to LVT alone at 40 ps down to 15 ps; 8022 swaps; 3351 hold cells (355 scan); 236.44 mW
