@@ -8,29 +8,28 @@ host-DMA to flash back-end buses pass north to south through two register
 stages each way. It is one flat ASAP7 block at 1.1 GHz with two AEAD lanes and
 30 SRAM macros.
 
-![routed layout of ECO 2, the last revision, as the release run at commit 1ebbd10 built it (flow/picture.py)](runs/route-frozen.png)
+![routed layout of ECO 2, the last revision, as the working build of commit e13c53b built it (flow/picture.py)](runs/route-release-1.1.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 the ports, formats and rules (`interface.rst`), the units
 (`microarchitecture.rst`), the integration notes (`integration.rst`), the
 design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
-## Status: release 1.0
+## Status: release 1.1 in progress
 
-The design is **signed off**, and this is release 1.0. One `make release`
-from a clean checkout of commit 1ebbd10 (`runs/release-1.0.rst`, 2 hours 34
-minutes) built every level to GDS from the sources and gave SIGNOFF PASS
-with the sign-off's release bars at all three levels, with the die-area goal
-in force:
+Release 1.0 (commit 1ebbd10, tag `v1.0`, `runs/release-1.0.rst`) is the
+signed-off release. Release 1.1 is being made by `make release` from a clean
+checkout of commit a2e8e8a, started at 23:39 UTC on 2026-12-26. At the time of
+this commit the base had passed with the release bars:
 
 ```
 SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-Every one of the project's own checks and their bad cases passed in the same
-run (`make signoff`: 15 passed, 0 failed), and `signoff/pending` is empty.
+and the sign-off of both ECO revisions, the own checks and the views were
+still running. Until `runs/release-1.1.rst` records the whole run, release 1.1
+is not signed off, and the figures below come from the base's release run and
+from the `--record` runs of each level at commit e13c53b (same layouts).
 
 What ships: three revisions with the same outline, pins, macros and clock
 tree, the base (`smse`), ECO 1 (`smse_eco1`, on the base) and ECO 2
@@ -40,57 +39,77 @@ committed: GDS, abstract LEF, routed netlist, SPEF and Liberty at SS, TT and
 FF, and the SDC of the functional and shift modes. How chip integration uses
 them is in the integration notes.
 
-A read-through after freeze had found the secure test entry and exit unsafe
-(design review T-1, T-2), and the gate-level scan simulation of the fix found
-one more leak (S-3). The RTL was changed after freeze for that alone; the
-freeze stands at commit b91fa6b, at the same outline, 280.260 x 210.870 um
-(`flow/outline.toml`, `runs/rtl-freeze.rst`, `runs/test-entry.rst`). The
-first whole run from a clean checkout, at commit 34de844
-(`runs/whole-run-first.rst`), failed only the `record` check on the endpoint
-count under the reset pins' exceptions, which that change had moved; the
-count was recorded again before the release run.
+What changed since release 1.0 is the layout alone, on the same RTL,
+constraints and limits. The scan chains are stitched again once the clock tree
+stands, so that each chain takes whole clock leaves in turn, and the closure
+stage takes SLVT cells with wide setup slack back to LVT on the base
+(`runs/scan-by-leaf.rst`). Before that, `runs/hold-study.rst` measured where
+the hold buffers of release 1.0 came from.
+
+| figure, base | release 1.0 | release 1.1 |
+|---|---|---|
+| hold buffers (area) | 6,897 (413.2 um2) | 3,351 (204.5 um2) |
+| on scan links | 4,152 | 355 |
+| scan links across two clock leaves | 9,770 | 756 (716 at least) |
+| placed cells with a function | 114,698 | 111,309 |
+| standard cell area | 17,433 um2 | 17,254 um2 |
+| power on the workload at TT | 236.56 mW | 236.44 mW |
+| of it internal, switching, leakage | 115.37, 19.12, 4.07 mW | 115.27, 19.15, 4.02 mW |
+| setup at SS, hold at FF | +14.5 ps, +6.1 ps | +22.5 ps, +7.3 ps |
+
+Release 1.0 stays on record: commit 1ebbd10 (tag `v1.0`) rebuilds it, and
+`runs/release-1.0.rst` holds its run, figures and picture
+(`runs/route-frozen.png`).
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
 macros in place of the 34 that four lanes need (see the specification's size
-section).
+section). The RTL is the frozen RTL of commit b91fa6b, changed after freeze
+only for the secure test entry and exit (design review T-1, T-2, S-3), at the
+frozen outline of 280.260 x 210.870 um (`flow/outline.toml`,
+`runs/rtl-freeze.rst`, `runs/test-entry.rst`).
 
-The figures below all come from the release run at commit 1ebbd10
-(`build/signoff/smse`, `smse_eco1`, `smse_eco2` and the own checks of the
-same run).
+The figures below come from the base's release run at commit a2e8e8a and the
+`--record` runs of the ECO levels.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +14.5 ps worst slack (func; shift +7.51 ns) | sign-off `slack` |
+| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +22.5 ps worst slack (func; shift +7.48 ns) | sign-off `slack` |
 | clk_dp setup | 1000 ps | met, inside the figure above | sign-off `slack` |
-| hold at FF, 8 ps uncertainty | 0 ps | +6.1 ps (+22.5 ps at SS) | sign-off `slack` |
-| port budgets (410, 365, 500 ps) | from the mean clock arrival | met, worst +27.6 ps (`rst_core_n` to `tr_out_tvalid`) | sign-off `slack`, `sdc`, `clocks` |
-| slew, capacitance, fanout | Liberty limits | no violator (worst slew 292 of 320 ps), every switching port buffered | sign-off `electrical` |
-| SLVT cells | at most 35% | 10.63% of the 114,698 cells with a function | `make target-check` |
+| hold at FF, 8 ps uncertainty | 0 ps | +7.3 ps (+23.0 ps at SS) | sign-off `slack` |
+| port budgets (410, 365, 500 ps) | from the mean clock arrival | met, worst +31.2 ps (`rst_core_n` to `tr_out_tvalid`) | sign-off `slack`, `sdc`, `clocks` |
+| slew, capacitance, fanout | Liberty limits | no violator (worst slew 295 of 320 ps), every switching port buffered | sign-off `electrical` |
+| SLVT cells | at most 35% | 6.94% of the 111,309 cells with a function | `make target-check` |
 | static IR drop per rail | at most 3% | 1.92% VDD, 1.35% VSS | sign-off `ir` |
 | throughput `block_cycles` | at most 41.0 | 41.00 | sign-off `goals`, bench run `workload` |
 | utilization at start of placement | 56%, fixed at RTL freeze | 55.91% at freeze (netlist of c76dfaa), 54.85% for the frozen RTL at the same die | `make target-check` |
 | outline | about 4:3 wide, frozen | 280.260 x 210.870 um (59,098.4 um2), height over width 0.752 | sign-off `goals`, `make target-check` |
-| standard cells | about 80,000 (estimate) | 94,777 synthesized, 114,698 placed cells with a function (124,620 with taps) | sign-off `size`, `placement` |
+| standard cells | about 80,000 (estimate) | 94,777 synthesized, 111,309 placed cells with a function (121,231 with taps) | sign-off `size`, `placement` |
 | router DRC, overflow | none | 0 markers, no overflow | sign-off `routing` |
 | DRC (KLayout deck) | no class of error beyond a stock block's | pass (128 of 638 windows) | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
 | gate-level simulation | pass | pass | sign-off `gatesim` |
-| scan shift through every chain, secure test entry and exit | pass | pass on all three revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
+| scan shift through every chain, secure test entry and exit | pass | pass in the working build on all three revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
 | four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
-| power | (reported) | 236.6 mW on the workload at TT | sign-off `power` |
-| ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 256 added, 6 removed, 3 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
-| ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 77 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
-| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all three revisions; the LEF check passes 27 of 27 items on each | `make views-all`, `make lef-check` |
+| power | (reported) | 236.4 mW on the workload at TT (236.6 mW in release 1.0) | sign-off `power` |
+| ECO 1 | signed off, at most 400 cells added or moved | recorded, release run pending; 275 added, 6 removed, 0 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
+| ECO 2 | signed off, at most 400 cells added or moved | recorded, release run pending; 81 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
+| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | pending in the release run | `make views-all`, `make lef-check` |
 
 Open items, none of them a sign-off miss:
 
-- The hold cells are 6,897 of the 124,620 routed cells (5.5%), 4,152 of them
-  on scan links, because the chains are stitched by placement before the
-  clock tree. Reordering the chains by clock leaf is later area and power
-  work (integration notes).
+- The hold buffers that remain pad mostly input port paths: the
+  pass-through bits take about two each for the port repair's 20 ps margin,
+  and the management slices' leaves arrive about 40 ps after the register that
+  the input budget counts from. Sibling clock-gate branches and the SRAM
+  clocks' lead over the registers add the others (`runs/hold-study.rst`). The
+  hold repair keeps its 8 ps margin: the global-route estimate is up to 8.7 ps
+  optimistic, and the repair's padding covers that today.
+- The scan link wire is 47,182 um against 43,283 um in release 1.0, since a
+  chain must walk up and back down a stripe about one leaf wide, and 21
+  links still jump a macro column.
 - Three control mutants survive in the sign-off's draw, each with its reason
   in `tb/README.rst`. The test controller's mutants that act only while
   `test_mode` is 1 or on what a chain shifts out are caught by the gate-level
@@ -99,9 +118,9 @@ Open items, none of them a sign-off miss:
   edge is covered by the synchronizer's timing only.
 - Paths through the SRAMs rest on a typical-only timing model and are
   estimates, and the DRC deck runs on 128 of the die's 638 windows.
-- A path skew of 177.2 ps on clk_core at SS, on a path from a register to a
+- A path skew of 174.7 ps on clk_core at SS, on a path from a register to a
   clock gate, is reported by the target check and not judged, since the
-  specification gives no skew budget (36.5 ps over all registers).
+  specification gives no skew budget (35.4 ps over all registers).
 
 ## Building
 
@@ -120,6 +139,7 @@ step. All build output goes to `build/`.
 | `make lef-check` | each abstract against its routed DEF and the frozen outline |
 | `make release` | `make signoff` with the release bars at every level, then `make views-all` |
 | `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of both ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`), the ECO disturbance bound, the abstracts against their DEF, and their bad cases |
+| `make hold-study` | the hold slack at FF of every endpoint of a checkpoint, for comparison with the sign-off's timing, and the routed layout's hold buffers by the path each pads (`runs/hold-study.rst`) |
 | `make test-entry-paths` | the timed paths of the test controller's clear and hold on the routed layout, with their slack |
 | `make eco1`, `make eco2` | an ECO's patched copy of the tree: model tests, control unit testbench, bench with mutants and coverage, synthesis and cell count |
 | `make eco1-pnr`, `make eco2-pnr` | an ECO's script on the routed database (ECO 2 on ECO 1's), with GDS and timing, into `build/eco1/pnr` or `build/eco2/pnr` |
