@@ -11,8 +11,8 @@ macros and clock tree.
 
 Each measured figure below names the run record in ``runs/`` that it comes
 from. The layout figures are those of the release 1.1 run, ``make release``
-from a clean checkout of commit a2e8e8a (the base passed with the release
-bars; the ECO levels were still running at this writing), on the layouts of the frozen RTL (commit b91fa6b), unless a figure
+from a clean checkout of commit a2e8e8a with SIGNOFF PASS at all three
+levels, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
 says otherwise (run record *Release 1.1*). Release 1.1 changes the layout
 alone: the scan chains take whole clock leaves, and the base's closure takes
 SLVT cells with wide slack back to LVT (run record *Scan chains by clock

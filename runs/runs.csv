@@ -32,3 +32,6 @@ recovery-two-step,18e9406+,signoff,10.16,0,7.90,,,111184,,working tree: as recov
 leaf-2opt,18e9406+,signoff,4.79,0,7.15,,,111309,,working tree: 2-opt within leaves; recovery as recovery-two-step; 3351 hold cells (355 scan); 236.34 mW; sign-off reads a path 10 ps below the flow
 recovery-floor-15,18e9406+,signoff,4.70,0,7.04,,,111309,,working tree: recovery floor 15 ps or the slack before; 17332 swaps; 236.40 mW
 slvt-to-lvt,e13c53b,signoff,22.54,0,7.33,,,111309,,partial sign-off: SLVT to LVT alone at 40 ps down to 15 ps; 8022 swaps; 3351 hold cells (355 scan); 236.44 mW
+release-1.1,a2e8e8a,signoff,22.54,0,7.33,0,0,121231,41418,"make release from a clean clone (3 h 8 min): SIGNOFF PASS smse with --release (29 passed); own checks 15 passed 0 failed; views of three revisions built; 3351 hold cells (355 on scan links); IR 1.92/1.35 %; 236.4 mW"
+release-1.1-eco1,a2e8e8a,signoff,21.48,0,7.32,0,0,,,"same run: SIGNOFF PASS smse_eco1 with --release (30 passed); 275 added 6 removed 0 resized 0 moved"
+release-1.1-eco2,a2e8e8a,signoff,21.51,0,7.36,0,0,,,"same run: SIGNOFF PASS smse_eco2 with --release (30 passed); 81 added 0 moved"

@@ -8,28 +8,28 @@ host-DMA to flash back-end buses pass north to south through two register
 stages each way. It is one flat ASAP7 block at 1.1 GHz with two AEAD lanes and
 30 SRAM macros.
 
-![routed layout of ECO 2, the last revision, as the working build of commit e13c53b built it (flow/picture.py)](runs/route-release-1.1.png)
+![routed layout of ECO 2, the last revision, as the release 1.1 run at commit a2e8e8a built it (flow/picture.py)](runs/route-release-1.1.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 the ports, formats and rules (`interface.rst`), the units
 (`microarchitecture.rst`), the integration notes (`integration.rst`), the
 design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
 
-## Status: release 1.1 in progress
+## Status: release 1.1
 
-Release 1.0 (commit 1ebbd10, tag `v1.0`, `runs/release-1.0.rst`) is the
-signed-off release. Release 1.1 is being made by `make release` from a clean
-checkout of commit a2e8e8a, started at 23:39 UTC on 2026-12-26. At the time of
-this commit the base had passed with the release bars:
+The design is **signed off**, and this is release 1.1. One `make release`
+from a clean checkout of commit a2e8e8a (`runs/release-1.1.rst`, 3 hours 8 minutes)
+built every level to GDS from the sources and gave SIGNOFF PASS with the
+sign-off's release bars at all three levels, with the die-area goal in force:
 
 ```
 SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-and the sign-off of both ECO revisions, the own checks and the views were
-still running. Until `runs/release-1.1.rst` records the whole run, release 1.1
-is not signed off, and the figures below come from the base's release run and
-from the `--record` runs of each level at commit e13c53b (same layouts).
+Every one of the project's own checks and their bad cases passed in the same
+run (`make signoff`: 15 passed, 0 failed), and `signoff/pending` is empty.
 
 What ships: three revisions with the same outline, pins, macros and clock
 tree, the base (`smse`), ECO 1 (`smse_eco1`, on the base) and ECO 2
@@ -69,8 +69,9 @@ only for the secure test entry and exit (design review T-1, T-2, S-3), at the
 frozen outline of 280.260 x 210.870 um (`flow/outline.toml`,
 `runs/rtl-freeze.rst`, `runs/test-entry.rst`).
 
-The figures below come from the base's release run at commit a2e8e8a and the
-`--record` runs of the ECO levels.
+The figures below all come from the release run at commit a2e8e8a
+(`build/signoff/smse`, `smse_eco1`, `smse_eco2` and the own checks of the
+same run).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -89,14 +90,14 @@ The figures below come from the base's release run at commit a2e8e8a and the
 | DRC (KLayout deck) | no class of error beyond a stock block's | pass (128 of 638 windows) | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
 | gate-level simulation | pass | pass | sign-off `gatesim` |
-| scan shift through every chain, secure test entry and exit | pass | pass in the working build on all three revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
+| scan shift through every chain, secure test entry and exit | pass | pass on all three revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
 | four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
 | power | (reported) | 236.4 mW on the workload at TT (236.6 mW in release 1.0) | sign-off `power` |
-| ECO 1 | signed off, at most 400 cells added or moved | recorded, release run pending; 275 added, 6 removed, 0 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
-| ECO 2 | signed off, at most 400 cells added or moved | recorded, release run pending; 81 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
-| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | pending in the release run | `make views-all`, `make lef-check` |
+| ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 275 added, 6 removed, 0 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
+| ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 81 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
+| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all three revisions; the LEF check passes 27 of 27 items on each | `make views-all`, `make lef-check` |
 
 Open items, none of them a sign-off miss:
 
