@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Turn output ports of a flat netlist's top module into plain wires, for the equivalence job."""
+"""Turn output ports of a flat netlist's top module into plain wires, for the equivalence job,
+and give cells named in a list the names listed beside them."""
 
 import re
 import sys
@@ -23,7 +24,30 @@ def strip(text, top, ports):
     return text
 
 
+def rename(text, path):
+    with open(path) as handle:
+        pairs = [line.split() for line in handle if line.strip()]
+    for pair in pairs:
+        if len(pair) != 2:
+            sys.exit(f"strip_port: {path}: a line must hold a cell and its new name")
+        cell, name = pair
+        text, count = re.subn(r"^(\s*\S+\s+)%s(\s*\()" % re.escape(cell),
+                              lambda match: match.group(1) + "\\" + name + " " + match.group(2),
+                              text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"strip_port: no cell {cell} in the netlist")
+    return text
+
+
 if __name__ == "__main__":
-    if len(sys.argv) < 3:
-        sys.exit("usage: strip_port.py TOP PORT... < netlist > netlist")
-    sys.stdout.write(strip(sys.stdin.read(), sys.argv[1], sys.argv[2:]))
+    arguments = sys.argv[1:]
+    names = None
+    if arguments[:1] == ["--rename"]:
+        names = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        sys.exit("usage: strip_port.py [--rename FILE] TOP PORT... < netlist > netlist")
+    text = strip(sys.stdin.read(), arguments[0], arguments[1:])
+    if names:
+        text = rename(text, names)
+    sys.stdout.write(text)

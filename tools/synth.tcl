@@ -20,7 +20,13 @@ set_dont_use [concat $::env(DONT_USE) SDF*]
 # registers
 # Registers that are constant or equal from reset on stay, one cell for each register bit of
 # the RTL, because sign-off compares the netlist with the RTL register by register.
-set_register_policy keep
+# An ECO made on a routed layout keeps the registers of that layout where the RTL still has
+# them, so that its equivalence check finds the same registers on both sides.
+if {[info exists ::env(SYNTH_REGISTERS_LIKE)]} {
+  set_register_policy -like $::env(SYNTH_REGISTERS_LIKE) keep
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_dp_n}

@@ -10,6 +10,7 @@ EQUIV = eqcheck
 # gatesyn takes its settings from the environment that the Makefile exports.
 define synthesize
 	rm -rf $(SYNTH_DIR)/stages
+	$(if $(SYNTH_REGISTERS_LIKE),SYNTH_REGISTERS_LIKE=$(SYNTH_REGISTERS_LIKE)) \
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
@@ -42,6 +43,9 @@ define gate_simulate
 endef
 
 # equivalence of $(EQUIV_NETLIST) with the RTL
+# EQUIV_NAMES lists cells of the netlist, each with the register name that synthesis gave the
+# register it holds (spare flops that an ECO put to use). The copy for the check carries those
+# names; the check pairs registers by function either way.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down. The scan outputs are taken off both sides and scan_en
 # is held at 0, so the comparison is in functional mode. The findings that leave values open
@@ -54,7 +58,8 @@ define equivalence
 	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v -f $(SYNTH_DIR)/files.f \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { cat $(EQUIV_DIR)/reference.log; exit 1; }
 	grep -E "^(x|z|undriven|full_case|parallel_case) " $(EQUIV_DIR)/in/reference.findings || true
-	python3 tools/strip_port.py $(TOP) scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	python3 tools/strip_port.py $(if $(EQUIV_NAMES),--rename $(EQUIV_NAMES)) $(TOP) scan_out \
+	  < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e "s#@LIBERTY@#$(EQUIV_LIBERTY)#" -e "s#@THREADS@#$(THREADS)#" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
