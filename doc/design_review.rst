@@ -305,3 +305,89 @@ was rebuilt at the same outline, and both ECO scripts were replayed on it.
        reset's zeroize then empties every key slot.
      - Bench run ``testmode`` (exit without a reset, then with one),
        ``make scan-sim`` (exit after shift).
+
+ECO 3 review
+------------
+
+The plan of ECO 3 was reviewed before its RTL (DR-14 to DR-16). Once the
+patched documents and the layout plan stood, a reviewer who had no part in
+the ECO worked concrete cases through them against the requirements and
+reported the three faults R3-1 to R3-3. The cases that passed are listed in
+the run record *ECO 3*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A captured generation 0 record is resent after generation 1 retired
+       generation 0, while slot 0 is still valid. Its tag passes, ECO 1's
+       retired term is 1 and its window bit is set, so it is both a retired
+       reject and a duplicate. The window's decision lies in the cone of
+       ``check_ok``, ECO 1's tightest endpoint, where a tap costs slack that
+       metal can't pay back.
+     - high
+     - The retired term wins: such a record sets RETIRED and not REPLAY. The
+       flags take the retired term from the state register and ``op_b``,
+       which hold still from the check to the verdict, and never the window.
+     - Model and unit cases of the retired duplicate, a window reject under
+       a live key and both in one burst; bench runs ``replay`` and
+       ``testmode``; ECO 3 equivalence.
+   * - DR-15
+     - The spare islands stand where the names matched at placement, not at
+       the points that ECO 3 joins, and a spare x1 cell reaches the 320 ps
+       slew limit at about 110 to 140 um of wire. ECO 2's joins took 39
+       repair cells, which a metal-only change can't add.
+     - medium
+     - Every connection was measured and timed on ECO 2's final layout
+       before the script was written. The longest join is about 70 um, so
+       no spare buffer was needed. Each wired net's driver, loads, slew and
+       slack at SS and FF are written by the layout script.
+     - ``build/eco3/pnr/reports/eco_connections.rpt`` and the run record
+       *ECO 3*; sign-off ``electrical`` and ``slack`` on ``smse_eco3``.
+   * - DR-16
+     - Under ``base_layers`` sign-off counts no rewired cell as added or
+       moved, so nothing would measure the bound of 400 cells.
+     - medium
+     - The disturbance check counts the cells whose pin-to-net map changed
+       against ECO 2 and fails a metal-only change that adds, removes,
+       resizes or moves any cell, fill included.
+     - ``make eco-disturbance`` on ECO 3 and its two bad cases (one cell
+       moved, 981 cells rewired), ``make eco-disturbance-bad-metal``.
+   * - R3-1
+     - The layout plan took the bit 8 select's first input for session bit
+       0. It is true for IRQ_STATUS, so the plan's bit 9 read back mask[9]
+       from IRQ_STATUS and flags[9] from IRQ_MASK. Reset, write IRQ_MASK
+       with 0x200 and read both registers: status bit 9 reads 1, mask bit 9
+       reads 0.
+     - high
+     - The script takes the select term that sits beside flags[8] in ECO 2's
+       AO22 for IRQ_STATUS, and stops if flags[8] is not on that input.
+     - ECO 3 equivalence; unit and bench read-back with RETIRED and mask
+       bit 9 different.
+   * - R3-2
+     - The RTL adds ``flags[9]`` and ``mask[9]``, while the spare flops keep
+       their names, and ECO 1 and ECO 2 paired new flops with the RTL by
+       name.
+     - medium
+     - The spares keep their names, as a metal-only change must, and both
+       equivalence checks pair registers by function (free registers). The
+       ECO document says so for ECO 3.
+     - ``make eco3-equiv``; sign-off ``equiv`` and ``rtl`` on
+       ``smse_eco3``.
+   * - R3-3
+     - ``rsp_data[9]`` kept 104.5 ps of setup at SS on ECO 2, through its
+       read data. The plan's OR2 at the flop's data pin sends that data
+       about 45 um to the commit island and back.
+     - medium
+     - Confirmed: the first layout missed setup at SS by 49.3 ps after
+       extraction. The read data's complement runs from the read decode to
+       the flop past the commit island, so the bit joins it there by an
+       AND2, on the way.
+     - The layout script's path report (+48.5 ps at SS after extraction);
+       sign-off ``slack`` on ``smse_eco3``.

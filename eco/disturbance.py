@@ -10,15 +10,21 @@ COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|LOCKED|COVER)
 DIE = re.compile(r"^DIEAREA (.*);")
 TIMING = re.compile(r"^(\w+)\s+(\w+)\s+setup\s+(\S+) ps\s+hold\s+(\S+) ps")
 
-# fillers are taken out and put back around every edit
+# fillers are taken out and put back around every edit, except in a metal-only change
 FILLER = re.compile(r"^FILLER")
+SPARE = re.compile(r"^spare_([a-z]+)_(?!tie$)")
+
+
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 
 def read_def(path):
-    """Die line, cells (name to master, location and orientation) and a digest of each net's wiring."""
+    """Die line, cells (name to master, location and orientation), a digest of each net's wiring
+    and each cell's pins with their nets."""
     die = None
     cells = {}
     nets = {}
+    pins = {}
     section = None
     name = None
     digest = None
@@ -47,7 +53,14 @@ def read_def(path):
                     name = stripped.split()[1]
                     digest = hashlib.sha1()
                     routed = False
+                    connections = True
                 if name is not None:
+                    if stripped.startswith("+"):
+                        connections = False
+                    if connections:
+                        for cell, pin in CONNECTION.findall(stripped.split(" +")[0]):
+                            if cell != "PIN":
+                                pins.setdefault(cell, {})[pin] = name
                     if "+ ROUTED" in stripped or "+ FIXED" in stripped:
                         routed = True
                     if routed:
@@ -55,7 +68,7 @@ def read_def(path):
                     if stripped.endswith(";"):
                         nets[name] = digest.hexdigest() if routed else None
                         name = None
-    return die, cells, nets
+    return die, cells, nets, pins
 
 
 def read_timing(folder):
@@ -75,16 +88,21 @@ def main():
     parser.add_argument("before", help="layout folder below the ECO (final.def, reports/)")
     parser.add_argument("after", help="the ECO's layout folder")
     parser.add_argument("--name", default="ECO")
-    parser.add_argument("--limit", type=int, required=True, help="most cells added, resized or moved")
+    parser.add_argument("--limit", type=int, required=True,
+                        help="most cells added, resized or moved, or with --metal-only most cells rewired")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="no cell may be added, removed, resized or moved, fill included")
     args = parser.parse_args()
 
-    die_before, cells_before, nets_before = read_def(f"{args.before}/final.def")
-    die_after, cells_after, nets_after = read_def(f"{args.after}/final.def")
+    die_before, cells_before, nets_before, pins_before = read_def(f"{args.before}/final.def")
+    die_after, cells_after, nets_after, pins_after = read_def(f"{args.after}/final.def")
     if not cells_before or not cells_after or not nets_before or not nets_after:
         print("DISTURBANCE FAIL: a DEF has no cells or no nets")
         return 1
 
     def logic(cells):
+        if args.metal_only:
+            return dict(cells)
         return {name: entry for name, entry in cells.items() if not FILLER.match(entry[0])}
 
     before = logic(cells_before)
@@ -100,6 +118,13 @@ def main():
                       if name in nets_before and wiring != nets_before[name])
     new_nets = sorted(set(nets_after) - set(nets_before))
     gone_nets = sorted(set(nets_before) - set(nets_after))
+    rewired = sorted(name for name in common if pins_before.get(name, {}) != pins_after.get(name, {}))
+    spares = {}
+    for name in sorted(before):
+        match = SPARE.match(name)
+        if match:
+            island = spares.setdefault(match.group(1), [0, 0])
+            island[0 if name in rewired else 1] += 1
     timing_before = read_timing(args.before)
     timing_after = read_timing(args.after)
 
@@ -113,11 +138,14 @@ def main():
         ("nets added", len(new_nets)),
         ("nets removed", len(gone_nets)),
         ("nets rerouted", len(rerouted)),
+        ("cells rewired", len(rewired)),
         ("die", "unchanged" if die_before == die_after else f"{die_before} -> {die_after}"),
         ("macros", "unchanged" if macros_before == macros_after else "moved or changed"),
     ]
     for label, figure in rows:
         print(f"{label:<16} {figure}")
+    for island, (used, left) in sorted(spares.items()):
+        print(f"spares, {island + ' island':<15} {used} used, {left} left")
     print()
     print(f"{'mode':<6} {'corner':<6} {'setup before':>13} {'setup after':>12} {'hold before':>12} {'hold after':>11}  (ps)")
     for key in sorted(timing_before):
@@ -132,7 +160,13 @@ def main():
 
     failures = []
     changed = len(added) + len(resized) + len(moved)
-    if changed > args.limit:
+    if args.metal_only:
+        for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+            if names:
+                failures.append(f"{len(names)} cells {label}, none allowed in a metal-only change")
+        if len(rewired) > args.limit:
+            failures.append(f"{len(rewired)} cells rewired, more than {args.limit}")
+    elif changed > args.limit:
         failures.append(f"{changed} cells added, resized or moved, more than {args.limit}")
     if die_before != die_after:
         failures.append("die changed")
@@ -142,7 +176,10 @@ def main():
         failures.append("timing reports incomplete")
     for failure in failures:
         print(f"DISTURBANCE FAIL: {failure}")
-    if not failures:
+    if not failures and args.metal_only:
+        print(f"DISTURBANCE PASS: {len(rewired)} cells rewired (at most {args.limit}), {len(rerouted)} nets rerouted, "
+              "no cell added, removed, resized or moved, die and macros unchanged")
+    elif not failures:
         print(f"DISTURBANCE PASS: {changed} cells added, resized or moved (at most {args.limit}), die and macros unchanged")
     return 1 if failures else 0
 

@@ -1,17 +1,23 @@
 # ECOs: patched copies of the tree, their checks and their synthesis
 
-ECOS = eco1 eco2
+ECOS = eco1 eco2 eco3
 ECO_TREE = rtl tb model tests doc constraints signoff tools design.json
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
+ECO_PATCHES_eco3 = eco/eco1.patch eco/eco2.patch eco/eco3.patch
 ECO_THREADS = 4
 
 # Each ECO's cells are counted against the design that it is applied to: ECO 1 against the
-# base, synthesized here with the same recipe, and ECO 2 against ECO 1.
+# base, synthesized here with the same recipe, ECO 2 against ECO 1 and ECO 3 against ECO 2.
 ECO_REFERENCE_eco1 = eco-base
 ECO_REFERENCE_eco2 = eco1
+ECO_REFERENCE_eco3 = eco2
 ECO_REFERENCE_DIR_eco1 = build/eco1/base/synth
 ECO_REFERENCE_DIR_eco2 = build/eco1/synth
+ECO_REFERENCE_DIR_eco3 = build/eco2/synth
+
+# ECO_REGISTERS_LIKE_eco3, the layout whose registers ECO 3's synthesis keeps, is set in
+# eco/pnr.mk, which make reads first.
 
 # files of the copied tree, as the patched copy's stamp sums them
 ECO_TREE_FILES = $(shell find $(ECO_TREE) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | sort)
@@ -67,7 +73,7 @@ $(1)-bench: build/$(1)/design.json
 
 # Synthesis of the patched RTL with the project's recipe. The patches and the sources that
 # they apply to stand for the copy, which other files of the tree also renew.
-INPUTS_$(1)_synth = $(ECO_PATCHES_$(1)) $$(INPUTS_synth)
+INPUTS_$(1)_synth = $(ECO_PATCHES_$(1)) $(ECO_REGISTERS_LIKE_$(1)) $$(INPUTS_synth)
 SETTINGS_$(1)_synth = $$(SETTINGS_synth)
 
 $(1)-synth: build/$(1)/synth/smse.v
@@ -75,6 +81,7 @@ $(1)-synth: build/$(1)/synth/smse.v
 build/$(1)/synth/smse.v build/$(1)/synth/registers.tsv: private SYNTH_DIR = build/$(1)/synth
 build/$(1)/synth/smse.v build/$(1)/synth/registers.tsv: private FUNC_SDC = build/$(1)/src/constraints/smse_func.sdc
 build/$(1)/synth/smse.v build/$(1)/synth/registers.tsv: private THREADS = $(ECO_THREADS)
+build/$(1)/synth/smse.v build/$(1)/synth/registers.tsv: private SYNTH_REGISTERS_LIKE = $(ECO_REGISTERS_LIKE_$(1))
 build/$(1)/synth/smse.v build/$(1)/synth/registers.tsv &: $(STAMP_DIR)/$(1)_synth.sha256 | build/$(1)/design.json
 	mkdir -p build/$(1)/synth
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("build/$(1)/design.json"))["files"]))' \

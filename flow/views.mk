@@ -1,4 +1,4 @@
-# Hand-off views of the base and both ECO revisions, included by the top Makefile
+# Hand-off views of the base and the three ECO revisions, included by the top Makefile
 
 # Each revision's views come from its own routed database and go to
 # build/views/REVISION: the GDS and netlist as routed, the abstract, SPEF and
@@ -13,10 +13,11 @@
 # inputs mg_in_tkeep[14:0].
 
 VIEWS_ROOT = build/views
-VIEW_REVISIONS = smse smse_eco1 smse_eco2
+VIEW_REVISIONS = smse smse_eco1 smse_eco2 smse_eco3
 VIEW_LAYOUT_smse = $(PNR_DIR)
 VIEW_LAYOUT_smse_eco1 = build/eco1/pnr
 VIEW_LAYOUT_smse_eco2 = build/eco2/pnr
+VIEW_LAYOUT_smse_eco3 = build/eco3/pnr
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_STEPS = abstract $(VIEW_CORNERS) $(VIEW_MODES)
@@ -24,13 +25,14 @@ VIEW_STEPS = abstract $(VIEW_CORNERS) $(VIEW_MODES)
 view_files = $(addprefix $(VIEWS_ROOT)/$(1)/$(1),.gds .v .lef \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) $(addprefix _,$(addsuffix .sdc,$(VIEW_MODES))))
 
-.PHONY: views views-all views-base views-eco1 views-eco2 lef-check lef-check-bad
+.PHONY: views views-all views-base views-eco1 views-eco2 views-eco3 lef-check lef-check-bad
 
 views: views-all
-views-all: views-base views-eco1 views-eco2
+views-all: views-base views-eco1 views-eco2 views-eco3
 views-base: $(call view_files,smse)
 views-eco1: $(call view_files,smse_eco1)
 views-eco2: $(call view_files,smse_eco2)
+views-eco3: $(call view_files,smse_eco3)
 
 # One layout session a step, each timed. The SDC steps read the SPEF files
 # that the corner steps wrote.
