@@ -35,3 +35,5 @@ slvt-to-lvt,e13c53b,signoff,22.54,0,7.33,,,111309,,partial sign-off: SLVT to LVT
 release-1.1,a2e8e8a,signoff,22.54,0,7.33,0,0,121231,41418,"make release from a clean clone (3 h 8 min): SIGNOFF PASS smse with --release (29 passed); own checks 15 passed 0 failed; views of three revisions built; 3351 hold cells (355 on scan links); IR 1.92/1.35 %; 236.4 mW"
 release-1.1-eco1,a2e8e8a,signoff,21.48,0,7.32,0,0,,,"same run: SIGNOFF PASS smse_eco1 with --release (30 passed); 275 added 6 removed 0 resized 0 moved"
 release-1.1-eco2,a2e8e8a,signoff,21.51,0,7.36,0,0,,,"same run: SIGNOFF PASS smse_eco2 with --release (30 passed); 81 added 0 moved"
+eco3-first,working tree,eco3,-49.3,,63.9,,0,,,"first layout script: OR2 at rsp_data[9]'s data pin; 20 spares, 0 cells added; rsp_data[9] -49.3 ps at SS after extraction (setup and hold figures are of the ECO's own paths)"
+eco3,270dbbe,eco3,48.5,0,71.0,,0,,,"metal-only: 20 spares, 23 cells rewired, 34 nets rerouted, 0 added/moved; bit 9 joins the read data at the commit island; figures of the ECO's own paths after extraction; flow func setup +9.3 ps hold +4.2 ps as ECO 2"
