@@ -43,3 +43,18 @@ smse_eco2,setup_slack_ns,0.021511
 smse_eco2,synth_cells,100189
 smse_eco2,timed_endpoints,112583
 smse_eco2,wire_length_um,1.30655e+06
+smse_eco3,bench_block_cycles,41
+smse_eco3,cell_area_um2,17293.8
+smse_eco3,core_area_um2,58042.3
+smse_eco3,die_area_um2,59098.4
+smse_eco3,eco_cells_added_or_moved,0
+smse_eco3,excepted_endpoints,2572
+smse_eco3,exceptions,12
+smse_eco3,hold_slack_ns,0.007203
+smse_eco3,max_delays_ns,11.909
+smse_eco3,period_ns,0.909
+smse_eco3,power_mw,236.494
+smse_eco3,setup_slack_ns,0.01958
+smse_eco3,synth_cells,95532
+smse_eco3,timed_endpoints,112617
+smse_eco3,wire_length_um,1.30722e+06
