@@ -5,19 +5,21 @@ Integration notes
 SRAM macros, closed at 1.1 GHz in ASAP7. The transport connects on the west
 edge and the management processor on the east edge. The host-DMA and flash
 back-end buses cross the block from north to south through two register
-stages each way, because the floorplan leaves no channel around it. Three
-revisions ship, the base and two functional ECOs, with the same outline, pins,
-macros and clock tree.
+stages each way, because the floorplan leaves no channel around it. Four
+revisions ship, the base and three functional ECOs, with the same outline,
+pins, macros and clock tree.
 
 Each measured figure below names the run record in ``runs/`` that it comes
-from. The layout figures are those of the release 1.1 run, ``make release``
-from a clean checkout of commit a2e8e8a with SIGNOFF PASS at all three
-levels, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
-says otherwise (run record *Release 1.1*). Release 1.1 changes the layout
-alone: the scan chains take whole clock leaves, and the base's closure takes
-SLVT cells with wide slack back to LVT (run record *Scan chains by clock
-leaf*). Release 1.0 (commit 1ebbd10) has the same outline, pins, macros, clock
-tree and views format.
+from. The layout figures of the base, ECO 1 and ECO 2 are those of the release
+1.1 run, ``make release`` from a clean checkout of commit a2e8e8a with SIGNOFF
+PASS at all three levels, on the layouts of the frozen RTL (commit b91fa6b),
+unless a figure says otherwise (run record *Release 1.1*). Release 1.1's scan
+chains take whole clock leaves, and its base closure takes SLVT cells with
+wide slack back to LVT (run record *Scan chains by clock leaf*). ECO 3, a
+change in metal alone on ECO 2's layout, was signed off on its own with the
+release bars at commit 0eb8259 (run record *ECO 3*); release 1.2, which makes
+all four revisions in one run, is not made yet. Release 1.0 (commit 1ebbd10)
+has the same outline, pins, macros, clock tree and views format.
 
 Outline
 -------
@@ -45,7 +47,7 @@ only way from north to south at this place in the floorplan.
 Pins
 ----
 
-The pins are placed by ``flow/pins.tcl`` and are the same in all three
+The pins are placed by ``flow/pins.tcl`` and are the same in all four
 revisions, which the ECOs' frozen check holds. The positions below are pin
 centres on the routed base layout (flow run route-third, run record *RTL
 freeze and outline*), in um from the die's lower left corner. Pins on the west
@@ -182,7 +184,8 @@ chains    clock     count   flops each
 The chain lengths are those of the base layout. Each chain takes whole clock
 leaves in turn, so only 756 of the 21,306 scan links join flops on two
 leaves. ECO 1 adds its 16 flops to chains 15 and 16 and ECO 2 its two flops
-to chain 17 (run record *Release 1.1*).
+to chain 17 (run record *Release 1.1*). ECO 3 uses two spare flops that were
+in their chains from placement, so its chains are those of ECO 2.
 
 Port budgets
 ------------
@@ -221,8 +224,8 @@ path from each reset pin to its synchronizer is held to one period.
 Views
 -----
 
-``make views-all`` builds the views of all three revisions, and
-``make views-base``, ``views-eco1`` and ``views-eco2`` build one each. None of
+``make views-all`` builds the views of all four revisions, and
+``make views-base`` and ``views-eco1`` to ``views-eco3`` build one each. None of
 them is committed.
 
 ========  ==============  ==========================  ====================
@@ -231,6 +234,7 @@ revision  target          views in                    from the layout in
 base      views-base      ``build/views/smse``        ``build/pnr``
 ECO 1     views-eco1      ``build/views/smse_eco1``   ``build/eco1/pnr``
 ECO 2     views-eco2      ``build/views/smse_eco2``   ``build/eco2/pnr``
+ECO 3     views-eco3      ``build/views/smse_eco3``   ``build/eco3/pnr``
 ========  ==============  ==========================  ====================
 
 ========  ======================================================================
@@ -270,25 +274,36 @@ ECO revisions
 -------------
 
 ECO 1 rejects records under an old key once a record under the new key has
-passed, and ECO 2 adds a sticky replay flag and its mask bit behind
-``mg_irq``. Neither adds a port. Both are scripts on the routed database, ECO
-1 on the base and ECO 2 on ECO 1, so ECO 2 contains both changes (*Functional
-ECOs*). Each keeps the die, macros, pins, placement and clock tree of the
-layout below it, and may add or move at most 400 cells, so the chip can take
-any revision into the same floorplan.
+passed, ECO 2 adds a sticky replay flag and its mask bit behind ``mg_irq``,
+and ECO 3 gives records under a retired key a flag of their own, RETIRED
+(IRQ_STATUS and IRQ_MASK bit 9), so that REPLAY marks only replays under a
+live key (*Functional ECOs*). None adds a port. Each is a script on the
+routed database of the one below, so ECO 3 contains all three changes. Each
+keeps the die, macros, pins, placement and clock tree of the layout below
+it. ECO 1 and ECO 2 add cells, at most 400; ECO 3 is made in metal alone
+from the base's spare cells, so its base layers are those of ECO 2 and the
+chip can take it as a metal change of ECO 2.
 
-=================================  ========================  ========================
-figure                             ECO 1, on the base        ECO 2, on ECO 1
-=================================  ========================  ========================
-cells added                        275                       81
-cells removed                      6                         0
-cells resized, moved               0, 0                      0, 0
-nets rerouted                      396                       79
-placement, clock tree, pins        unchanged                 unchanged
-=================================  ========================  ========================
+=================================  ==================  ==================  ==========================
+figure                             ECO 1, on the base  ECO 2, on ECO 1     ECO 3, on ECO 2
+=================================  ==================  ==================  ==========================
+cells added                        275                 81                  0
+cells removed                      6                   0                   0
+cells resized, moved               0, 0                0, 0                0, 0
+cells rewired                                                              23 (20 of them spares)
+nets rerouted                      396                 79                  34
+placement, clock tree, pins        unchanged           unchanged           unchanged, base layers too
+=================================  ==================  ==================  ==========================
 
-The counts are those of ``make eco-disturbance`` in the release run
-(*Release 1.1*).
+The counts of ECO 1 and ECO 2 are those of ``make eco-disturbance`` in the
+release 1.1 run (*Release 1.1*), and those of ECO 3 that check's run on the
+layout of commit 270dbbe (*ECO 3*).
+
+Firmware that masks RETIRED after a key update takes ECO 3. Masking RETIRED
+also hides replays of old key records until firmware retires the old slot,
+since such a record sets RETIRED and not REPLAY. Firmware that reads REPLAY
+for every reject of a record whose tag passed should stay on ECO 2, and
+firmware that uses neither flag runs on any revision.
 
 Open items
 ----------
@@ -316,6 +331,11 @@ Open items
 * ``test_mode`` drives a port buffer like every other input on the layouts
   of all three revisions. On the second routed layout it had met an
   inverter directly (*Second routed layout*).
+* ECO 3 used 20 of the 84 spare cells (16 of the configuration island's 42,
+  4 of the commit island's). The configuration island has no OR2 left, so a
+  further metal change there would build its ORs from NAND2 and inverters.
+  Sign-off counts no rewired cell, so ECO 3's bound of 400 changed cells is
+  held by ``make eco-disturbance``, which counts 23 (*ECO 3*).
 * ``make target-check`` reports a path skew of 174.7 ps on clk_core at SS,
   27 ps of uncertainty included, on a path from a register to a clock gate,
   which the tree reaches early, against 35.4 ps over all registers (*Release

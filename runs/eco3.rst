@@ -169,8 +169,59 @@ synthesis before it kept the layout's registers, with ``prev_word[2]`` and
 ``gatesim`` failed on a draft of the replay run, whose four latency checks
 expected 141 cycles where a record takes 141 or 142; the final bench times
 each kind from two start cycles. That run was stopped after 46 minutes,
-before the timing audits, mutants and coverage, to start the release. The
-whole sign-off of ECO 3 is in the run record *Release 1.2*.
+before the timing audits, mutants and coverage, to start a release, whose
+attempt is in the run table (``release-1.2-attempt``).
 
 The scan shift simulation passed on ECO 3 with both spare flops in use
 (``make eco3-scan-sim``: ``SCAN CHECK PASS`` flush, entry and early).
+
+Whole sign-off
+--------------
+
+The figures of ECO 3 were recorded by ``signoff run signoff/smse_eco3.toml
+--record`` with the design, bench, size, placement, power, slack, routing,
+frozen, goals, constrained and exceptions checks (61 minutes), and committed
+as 0eb8259. At that commit, on the same working build, ``signoff run
+signoff/smse_eco3.toml -j 12 --release`` ran 66 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS smse_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   slack  setup/func/SS         0.01958 ns (at least 0), mg_out_tready to u_mg_out.u_out.g_output.output_data[107]$_DFFE_PP_/D
+   slack  hold/func/FF          0.007203 ns (at least 0), tr_in_tdata[123] to u_rx.u_slice.entry_data[0][123]$_DFFE_PP_/D
+   slack  setup/shift/SS        7.4756 ns (at least 0), mg_out_tready to u_mg_out.u_out.g_output.output_data[107]$_DFFE_PP_/D
+   ir     drop/VDD              1.9216 % (at most 3), 13.5 mV at u_control.u_keys.u_key_tx0_3.u_macro (263.672, 127.008)
+   ir     drop/VSS              1.3494 % (at most 3), 9.45 mV at u_control.u_keys.u_key_rx1_2.u_macro (241.89, 83.424)
+   electrical slew/func/SS      0 pins over; worst u_lane[0].u_lane.u_hold.u_unwrap_ring.g_fifo[11].fields[8]$_DFF_P_/SE 0.2951 ns (at most 0.32)
+   frozen base_layers           0 changes   (clock_tree, pins, pin_order, outline: 0 changes)
+   clocks port_skew/func/SS/clk_core  0.020581 ns (at most 0.04545); 0 of 949 port registers over
+
+==========================  ==================  ==================
+figure (sign-off)           ECO 2, release 1.1  ECO 3
+==========================  ==================  ==================
+setup, func, SS             +21.5 ps            +19.6 ps
+hold, func, FF              +7.4 ps             +7.2 ps
+hold, func, SS              +23.3 ps            +20.1 ps
+setup, shift, SS            +7.48 ns            +7.48 ns
+IR drop, VDD and VSS        1.92 %, 1.35 %      1.92 %, 1.35 %
+power, workload at TT       236.5 mW            236.5 mW
+coverage, lines, branches   99.8 %, 98.4 %      99.8 %, 98.4 %
+mutants                     30 of 30, 17 of 20  30 of 30, 17 of 20
+synthesized cells           100,189             95,532
+placed cells, cell area     111,659, 17,293.8   111,659, 17,293.8
+                            um2                 um2
+cells added, moved          81, 0               0, 0
+nets rerouted (sign-off)    160                 52
+==========================  ==================  ==================
+
+The worst setup and hold paths are the base's own and are not touched by the
+change, yet read 1.9 ps and 0.2 ps lower than ECO 2's. Sign-off counts 52
+nets rerouted where the script took the wires off 20, so the router moved
+some neighbours' wires too; which neighbour costs the 1.9 ps was not traced.
+The synthesized cell count differs from ECO 2's because that synthesis runs
+on its own, where ECO 3's keeps the registers of ECO 2's layout.
+
+Not done here: the four-level ``make release`` from a clean checkout, so the
+base, ECO 1 and ECO 2 figures above are those of release 1.1, and the ECO 3
+figures are of the working build. The views of ECO 3 were built on the
+working build and its LEF check passed 27 of 27 items.

@@ -8,58 +8,74 @@ host-DMA to flash back-end buses pass north to south through two register
 stages each way. It is one flat ASAP7 block at 1.1 GHz with two AEAD lanes and
 30 SRAM macros.
 
-![routed layout of ECO 2, the last revision, as the release 1.1 run at commit a2e8e8a built it (flow/picture.py)](runs/route-release-1.1.png)
+![routed layout of ECO 3, the last revision, as make eco3-pnr built it at commit 270dbbe (flow/picture.py)](runs/route-eco3.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 the ports, formats and rules (`interface.rst`), the units
 (`microarchitecture.rst`), the integration notes (`integration.rst`), the
-design review (`design_review.rst`) and the two functional ECOs (`eco.rst`).
+design review (`design_review.rst`) and the three functional ECOs (`eco.rst`).
 
-## Status: release 1.1
+## Status: release 1.1, with ECO 3 signed off on its own
 
-The design is **signed off**, and this is release 1.1. One `make release`
-from a clean checkout of commit a2e8e8a (`runs/release-1.1.rst`, 3 hours 8 minutes)
-built every level to GDS from the sources and gave SIGNOFF PASS with the
-sign-off's release bars at all three levels, with the die-area goal in force:
+Release 1.1 (commit a2e8e8a, `runs/release-1.1.rst`) is the signed-off
+release: one `make release` from a clean checkout built the base, ECO 1 and
+ECO 2 to GDS and gave SIGNOFF PASS with the sign-off's release bars at all
+three levels, with every own check passing.
+
+ECO 3 is built and signed off on its own. Its whole sign-off with the
+release bars (`signoff run signoff/smse_eco3.toml -j 12 --release`, 66
+minutes), on the working build at commit 0eb8259, gave:
 
 ```
-SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-Every one of the project's own checks and their bad cases passed in the same
-run (`make signoff`: 15 passed, 0 failed), and `signoff/pending` is empty.
+Release 1.2, one `make release` of all four levels from a clean checkout,
+is **not made yet** and stays open. The one attempt,
+at commit 270dbbe, passed the base with the release bars (its final DEF has
+the SHA-256 of release 1.1's) and was stopped after its ECO 1 level was killed
+for memory, while a record run of ECO 3 ran beside it. That commit also had
+no recorded figures for ECO 3, so its ECO 3 level would have failed the
+record check; commit 0eb8259 adds them. A whole release takes about four and
+a quarter hours on this machine.
 
-What ships: three revisions with the same outline, pins, macros and clock
-tree, the base (`smse`), ECO 1 (`smse_eco1`, on the base) and ECO 2
-(`smse_eco2`, on ECO 1, so it holds both changes). Each comes with its views,
-which `make views-all` builds into `build/views/REVISION` and which are not
-committed: GDS, abstract LEF, routed netlist, SPEF and Liberty at SS, TT and
-FF, and the SDC of the functional and shift modes. How chip integration uses
-them is in the integration notes.
+What release 1.2 ships once it is made: four revisions with the same outline, pins, macros and clock
+tree. The base (`smse`) has no ECO. ECO 1 (`smse_eco1`, on the base) rejects
+records under an old key once the new key is in use. ECO 2 (`smse_eco2`, on
+ECO 1) adds the REPLAY flag and its mask bit. ECO 3 (`smse_eco3`, on ECO 2)
+adds the RETIRED flag and its mask bit, and sets REPLAY only for replays under
+a live key. Each ECO holds the ones below it, so firmware that uses RETIRED
+takes ECO 3, firmware that uses REPLAY alone takes ECO 2, and firmware
+written for the base's flags can run on any of them. Each revision comes with
+its views, which `make views-all` builds into `build/views/REVISION` and
+which are not committed: GDS, abstract LEF, routed netlist, SPEF and Liberty
+at SS, TT and FF, and the SDC of the functional and shift modes. How chip
+integration uses them is in the integration notes.
 
-What changed since release 1.0 is the layout alone, on the same RTL,
-constraints and limits. The scan chains are stitched again once the clock tree
-stands, so that each chain takes whole clock leaves in turn, and the closure
-stage takes SLVT cells with wide setup slack back to LVT on the base
-(`runs/scan-by-leaf.rst`). Before that, `runs/hold-study.rst` measured where
-the hold buffers of release 1.0 came from.
+What changed since release 1.1 is ECO 3 alone. The base, ECO 1 and ECO 2 are
+rebuilt from the same sources and give the same layouts (the final DEF of the base in the attempt above has the SHA-256 of release 1.1's). ECO 3 is a
+change in metal on ECO 2's routed layout: its logic comes from the spare
+cells that the base placed in two islands, and no cell is added, removed,
+moved or resized (`runs/eco3.rst`).
 
-| figure, base | release 1.0 | release 1.1 |
+| figure, ECO 3 against ECO 2 | ECO 2 | ECO 3 |
 |---|---|---|
-| hold buffers (area) | 6,897 (413.2 um2) | 3,351 (204.5 um2) |
-| on scan links | 4,152 | 355 |
-| scan links across two clock leaves | 9,770 | 756 (716 at least) |
-| placed cells with a function | 114,698 | 111,309 |
-| standard cell area | 17,433 um2 | 17,254 um2 |
-| power on the workload at TT | 236.56 mW | 236.44 mW |
-| of it internal, switching, leakage | 115.37, 19.12, 4.07 mW | 115.27, 19.15, 4.02 mW |
-| setup at SS, hold at FF | +14.5 ps, +6.1 ps | +22.5 ps, +7.3 ps |
+| cells added, removed, resized, moved | (81, 0, 0, 0 against ECO 1) | 0, 0, 0, 0 |
+| cells rewired (at most 400) | | 23, of them 20 spares |
+| spares used, configuration and commit island | 0 of 42, 0 of 42 | 16 of 42, 4 of 42 |
+| nets rerouted | | 34 by `make eco-disturbance`, 52 by sign-off's `frozen` |
+| base layers, clock tree, pins | | unchanged (sign-off `frozen`) |
+| setup at SS, hold at FF (sign-off) | +21.5 ps, +7.4 ps | +19.6 ps, +7.2 ps |
+| power on the workload at TT | 236.5 mW | 236.5 mW |
 
-Release 1.0 stays on record: commit 1ebbd10 (tag `v1.0`) rebuilds it, and
-`runs/release-1.0.rst` holds its run, figures and picture
-(`runs/route-frozen.png`).
+ECO 3's worst setup path is the base's own (`mg_out_tready` to the
+management output register), 1.9 ps below ECO 2's figure on the same path,
+which the change does not touch; sign-off counts 52 nets rerouted where the
+script destroyed the wires of 20, so the router moved some neighbours. The
+cause of the 1.9 ps was not traced further.
+
+Release 1.0 is commit 1ebbd10 (`runs/release-1.0.rst`). Releases are named by
+their commits.
 
 `LANES` is 2: four lanes synthesized to 155,000 cells, over the 110,000 that
 a whole sign-off run fits on this machine, so the engine has two lanes and 30
@@ -69,9 +85,9 @@ only for the secure test entry and exit (design review T-1, T-2, S-3), at the
 frozen outline of 280.260 x 210.870 um (`flow/outline.toml`,
 `runs/rtl-freeze.rst`, `runs/test-entry.rst`).
 
-The figures below all come from the release run at commit a2e8e8a
+The figures below come from the release 1.1 run at commit a2e8e8a
 (`build/signoff/smse`, `smse_eco1`, `smse_eco2` and the own checks of the
-same run).
+same run), except the ECO 3 row, which comes from the whole sign-off of ECO 3 named there.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -90,16 +106,21 @@ same run).
 | DRC (KLayout deck) | no class of error beyond a stock block's | pass (128 of 638 windows) | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
 | gate-level simulation | pass | pass | sign-off `gatesim` |
-| scan shift through every chain, secure test entry and exit | pass | pass on all three revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
+| scan shift through every chain, secure test entry and exit | pass | pass on all four revisions (ECO 3 by `make eco3-scan-sim` on the working build), 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
 | four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
 | power | (reported) | 236.4 mW on the workload at TT (236.6 mW in release 1.0) | sign-off `power` |
 | ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 275 added, 6 removed, 0 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
 | ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 81 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
-| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all three revisions; the LEF check passes 27 of 27 items on each | `make views-all`, `make lef-check` |
+| ECO 3 | signed off in metal alone, at most 400 cells changed | SIGNOFF PASS with the release bars (commit 0eb8259); 0 added, removed, resized or moved, base layers unchanged, 23 cells rewired; setup +19.6 ps at SS, hold +7.2 ps at FF, IR 1.92 % and 1.35 % | sign-off `smse_eco3` (`frozen` with the base layers), `make eco-disturbance` |
+| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all four revisions; the LEF check passes 27 of 27 items on each (ECO 3 on the working build) | `make views-all`, `make lef-check` |
 
 Open items, none of them a sign-off miss:
+
+- Release 1.2 is not made: the four levels have not yet passed in one
+  `make release` from a clean checkout (status above). ECO 3's figures are
+  those of its own whole sign-off on the working build at commit 0eb8259.
 
 - The hold buffers that remain pad mostly input port paths: the
   pass-through bits take about two each for the port repair's 20 ps margin,
@@ -111,6 +132,13 @@ Open items, none of them a sign-off miss:
 - The scan link wire is 47,182 um against 43,283 um in release 1.0, since a
   chain must walk up and back down a stripe about one leaf wide, and 21
   links still jump a macro column.
+- Sign-off's `frozen` check counts no rewired cell, so ECO 3's bound of 400
+  changed cells is held by the project's disturbance check, which counts the
+  cells whose connections changed (23). The spare flops that hold RETIRED and
+  its mask bit keep their names (`spare_config_flop_0` and `_1`); both
+  equivalence checks pair them with the RTL by function.
+- ECO 3 used 20 of the 84 spares. The configuration island has no OR2 left,
+  and a fourth change in metal would start from 26 and 38 free spares.
 - Three control mutants survive in the sign-off's draw, each with its reason
   in `tb/README.rst`. The test controller's mutants that act only while
   `test_mode` is 1 or on what a chain shifts out are caught by the gate-level
@@ -133,18 +161,18 @@ step. All build output goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: reference model tests, bench with mutants and coverage, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case, and for both ECOs the bench, the layout script, its layout gate, equivalence and the disturbance bound |
+| `make test` | what CI runs: reference model tests, bench with mutants and coverage, synthesis, the flow to the routed layout, early sign-off on the placed design, equivalence of the final netlist, the floorplan check and its failing case, and for the three ECOs the bench, the layout script, its layout gate, equivalence and the disturbance bound |
 | `make synth` | synthesis at SS into `build/synth/` |
 | `make final` | the flow through detailed routing, fill, the final netlist and GDS into `build/pnr/` |
-| `make views-all` | the hand-off views of the base and both ECO revisions (`views-base`, `views-eco1`, `views-eco2`) into `build/views/REVISION`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make views-all` | the hand-off views of the base and the three ECO revisions (`views-base`, `views-eco1` to `views-eco3`) into `build/views/REVISION`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make lef-check` | each abstract against its routed DEF and the frozen outline |
 | `make release` | `make signoff` with the release bars at every level, then `make views-all` |
-| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of both ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`), the ECO disturbance bound, the abstracts against their DEF, and their bad cases |
+| `make signoff` | the whole sign-off of `signoff/smse.toml` on the built layout and of the three ECO revisions, then the project's own checks: targets that sign-off does not measure (`flow/checks.mk`), the scan shift and four-state reset simulations (`tb/gate/`), the ECO disturbance bound (cells rewired for ECO 3), the abstracts against their DEF, and their bad cases |
 | `make hold-study` | the hold slack at FF of every endpoint of a checkpoint, for comparison with the sign-off's timing, and the routed layout's hold buffers by the path each pads (`runs/hold-study.rst`) |
 | `make test-entry-paths` | the timed paths of the test controller's clear and hold on the routed layout, with their slack |
-| `make eco1`, `make eco2` | an ECO's patched copy of the tree: model tests, control unit testbench, bench with mutants and coverage, synthesis and cell count |
-| `make eco1-pnr`, `make eco2-pnr` | an ECO's script on the routed database (ECO 2 on ECO 1's), with GDS and timing, into `build/eco1/pnr` or `build/eco2/pnr` |
-| `make eco1-equiv`, `make eco2-equiv`, `make eco-disturbance` | the ECO netlists against the patched RTL, and the cells each ECO adds, removes and moves |
+| `make eco1` to `make eco3` | an ECO's patched copy of the tree: model tests, control unit testbench, bench with mutants and coverage, synthesis and cell count |
+| `make eco1-pnr` to `make eco3-pnr` | an ECO's script on the routed database (ECO 2 on ECO 1's, ECO 3 on ECO 2's in metal alone), with GDS and timing, into `build/ECO/pnr` |
+| `make eco1-equiv` to `make eco3-equiv`, `make eco-disturbance` | the ECO netlists against the patched RTL, and the cells each ECO adds, removes, moves and rewires |
 | `make model` | the two Murphi models (outside CI; needs `rumur`) |
 
 The constraints are in `constraints/` (one SDC per mode), the layout stages in
