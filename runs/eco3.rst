@@ -215,9 +215,31 @@ nets rerouted (sign-off)    160                 52
 ==========================  ==================  ==================
 
 The worst setup and hold paths are the base's own and are not touched by the
-change, yet read 1.9 ps and 0.2 ps lower than ECO 2's. Sign-off counts 52
-nets rerouted where the script took the wires off 20, so the router moved
-some neighbours' wires too; which neighbour costs the 1.9 ps was not traced.
+change, yet read 1.9 ps and 0.2 ps lower than ECO 2's worst. The cause is the
+register that the port budgets count from, not the wiring. Sign-off counts
+each input and output delay of ``clk_core`` from the register whose clock
+arrives nearest the mean arrival (``reference`` in the timing check's
+``sta.tsv``). At SS the mean moved by a few hundredths of a picosecond
+between the two layouts, and sign-off took another register as the
+reference: ``u_lane[1].u_lane.u_hold.u_unwrap_ring.g_buffer[0].beat[68]`` for
+ECO 2 and ``u_lane[0].u_lane.u_hold.u_wrap_ring.g_fifo[6].fields[0]`` for
+ECO 3. By sign-off's measure of arrival they differ by 0.02 ps (0.241445
+and 0.241468 ns), but they sit on different branches of the tree, and in the
+path reports, with the 5 % derates, the new one's clock comes 4.3 ps later on late paths (0.2629 against 0.2586 ns) and 4.2 ps
+earlier on early paths (0.2201 against 0.2243 ns). The setup paths from
+``clk_core``'s input ports (897 endpoints) therefore each lost 4.3 ps of
+slack at SS, and their hold paths (578) 4.3 ps too; the pass-through ports
+of ``clk_dp``, whose reference did not change, lost 0.0 ps, and at FF the
+``clk_core`` port paths lost 0.2 ps. The data path and the capturing clock
+of the worst path, ``mg_out_tready`` to ``output_data[107]``, are the same
+to 0.1 ps, and its slack went from +23.8 to +19.6 ps. Paths between
+registers moved by a median of 0.00 ps; ECO 2's worst of them, ``check_ok``
+at +21.5 ps, reads +21.5 ps on ECO 3 too. The comparison is of the
+per-endpoint slacks in ``timing/func/SS/sta.tsv`` and
+``timing/func/FF/sta.tsv`` of the release 1.1 run of ECO 2 and of ECO 3's
+whole run at 0eb8259, and of the two path reports. Sign-off counts 52 nets
+rerouted where the script took the wires off 20, so the router moved some
+neighbours' wires too; on the paths above their delays did not change.
 The synthesized cell count differs from ECO 2's because that synthesis runs
 on its own, where ECO 3's keeps the registers of ECO 2's layout.
 

@@ -69,10 +69,14 @@ moved or resized (`runs/eco3.rst`).
 | power on the workload at TT | 236.5 mW | 236.5 mW |
 
 ECO 3's worst setup path is the base's own (`mg_out_tready` to the
-management output register), 1.9 ps below ECO 2's figure on the same path,
-which the change does not touch; sign-off counts 52 nets rerouted where the
-script destroyed the wires of 20, so the router moved some neighbours. The
-cause of the 1.9 ps was not traced further.
+management output register), 1.9 ps below ECO 2's worst, though the change
+does not touch it. The cause is the register that sign-off counts the
+`clk_core` port budgets from, the one nearest the mean clock arrival: the
+mean moved by hundredths of a picosecond, sign-off took another register,
+and with the derates its clock comes 4.3 ps later on late paths and 4.2 ps
+earlier on early ones. The paths from `clk_core` input ports lost 4.3 ps
+of setup and of hold slack at SS (0.2 ps at FF); paths between registers did
+not move (run record *ECO 3*).
 
 Release 1.0 is commit 1ebbd10 (`runs/release-1.0.rst`). Releases are named by
 their commits.
