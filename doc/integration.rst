@@ -10,16 +10,16 @@ revisions ship, the base and three functional ECOs, with the same outline,
 pins, macros and clock tree.
 
 Each measured figure below names the run record in ``runs/`` that it comes
-from. The layout figures of the base, ECO 1 and ECO 2 are those of the release
-1.1 run, ``make release`` from a clean checkout of commit a2e8e8a with SIGNOFF
-PASS at all three levels, on the layouts of the frozen RTL (commit b91fa6b),
-unless a figure says otherwise (run record *Release 1.1*). Release 1.1's scan
-chains take whole clock leaves, and its base closure takes SLVT cells with
-wide slack back to LVT (run record *Scan chains by clock leaf*). ECO 3, a
-change in metal alone on ECO 2's layout, was signed off on its own with the
-release bars at commit 0eb8259 (run record *ECO 3*); release 1.2, which makes
-all four revisions in one run, is not made yet. Release 1.0 (commit 1ebbd10)
-has the same outline, pins, macros, clock tree and views format.
+from. The layout figures are those of the release 1.2 run, ``make release``
+from a clean checkout of commit e693f52 with SIGNOFF PASS at all four
+levels, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
+says otherwise (run record *Release 1.2*). The base, ECO 1 and ECO 2 are
+those of release 1.1 (commit a2e8e8a), with the same DEFs and figures.
+Release 1.1's scan chains take whole clock leaves, and its base closure
+takes SLVT cells with wide slack back to LVT (run record *Scan chains by
+clock leaf*). ECO 3 is a change in metal alone on ECO 2's layout (run record
+*ECO 3*). Release 1.0 (commit 1ebbd10) has the same outline, pins, macros,
+clock tree and views format.
 
 Outline
 -------
@@ -109,8 +109,8 @@ VSS    24     15.13 to 265.13     17.935 to 167.935    648
 The specification allows a static drop of 3 % per rail at this level, counted
 from the bump pads (``signoff/smse.limits.toml``). The package and bumps add
 their own drop on top, so the chip's budget must leave the block its 3 %. The
-release run measured 1.92 % (13.5 mV of 0.70 V, at a key macro) on VDD and 1.35 % on VSS at all three revisions
-(run record *Release 1.1*). Power on the workload was 236.4 mW at TT, against
+release run measured 1.92 % (13.5 mV of 0.70 V, at a key macro) on VDD and 1.35 % on VSS at all four revisions
+(run record *Release 1.2*). Power on the workload was 236.4 mW at TT, against
 236.6 mW in release 1.0. The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
 as the specification gives, so power and drop are estimates.
 
@@ -199,6 +199,12 @@ The port registers sit within 15.8 ps of their mean in every corner (clocks
 check of the third whole sign-off). Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF, and the minimum delay
 outside is 0.
+
+Sign-off counts these budgets from the one register whose clock arrives
+nearest the mean. Between ECO 2 and ECO 3 that choice fell on another
+register, and the derated port paths of ``clk_core`` moved by 4.3 ps at SS
+(0.2 ps at FF) with no change to the paths themselves (run record *ECO 3*).
+Take each revision's own views for its port timing.
 
 =================================  ========  =========================  ===========
 ports                              clock     func, in and out           shift
@@ -295,9 +301,8 @@ nets rerouted                      396                 79                  34
 placement, clock tree, pins        unchanged           unchanged           unchanged, base layers too
 =================================  ==================  ==================  ==========================
 
-The counts of ECO 1 and ECO 2 are those of ``make eco-disturbance`` in the
-release 1.1 run (*Release 1.1*), and those of ECO 3 that check's run on the
-layout of commit 270dbbe (*ECO 3*).
+The counts are those of ``make eco-disturbance`` in the release 1.2 run
+(*Release 1.2*); ECO 1's and ECO 2's equal release 1.1's.
 
 Firmware that masks RETIRED after a key update takes ECO 3. Masking RETIRED
 also hides replays of old key records until firmware retires the old slot,
@@ -310,9 +315,9 @@ Open items
 
 * The SRAM macros have a typical timing model only, which the constraints
   derate by 10 % in place of 5 %. Paths through the SRAMs are therefore
-  estimates at SS and FF, in the block's timing and in its views (*Release 1.1*).
-* The DRC deck ran on 128 of the die's 638 windows, and the 15 rule classes
-  that stock ASAP7 blocks also break are not judged (*Release 1.1*).
+  estimates at SS and FF, in the block's timing and in its views (*Release 1.2*).
+* The DRC deck ran on 128 of the die's 638 windows, and the 14 rule classes
+  that stock ASAP7 blocks also break are not judged (*Release 1.2*).
   The chip's own DRC should cover the whole block.
 * The gate-level scan simulation shifts every chain and checks the secure test
   entry and exit, but scan capture is not simulated, and ``test_mode``
@@ -329,7 +334,7 @@ Open items
   aims at 40, add the others (*Hold buffers of release 1.0*). These are later
   area work.
 * ``test_mode`` drives a port buffer like every other input on the layouts
-  of all three revisions. On the second routed layout it had met an
+  of all four revisions. On the second routed layout it had met an
   inverter directly (*Second routed layout*).
 * ECO 3 used 20 of the 84 spare cells (16 of the configuration island's 42,
   4 of the commit island's). The configuration island has no OR2 left, so a

@@ -243,7 +243,8 @@ neighbours' wires too; on the paths above their delays did not change.
 The synthesized cell count differs from ECO 2's because that synthesis runs
 on its own, where ECO 3's keeps the registers of ECO 2's layout.
 
-Not done here: the four-level ``make release`` from a clean checkout, so the
-base, ECO 1 and ECO 2 figures above are those of release 1.1, and the ECO 3
-figures are of the working build. The views of ECO 3 were built on the
-working build and its LEF check passed 27 of 27 items.
+The figures above are those of the working build. Release 1.2, one
+``make release`` of all four levels from a clean checkout of commit e693f52,
+built the same ECO 3 DEF (SHA-256 0de5d181...) and gave the same figures,
+with SIGNOFF PASS at all four levels, the views of ECO 3 and its LEF check
+(27 of 27 items) (run record *Release 1.2*).

@@ -39,3 +39,7 @@ eco3-first,working tree,eco3,-49.3,,63.9,,0,,,"first layout script: OR2 at rsp_d
 eco3,270dbbe,eco3,48.5,0,71.0,,0,,,"metal-only: 20 spares, 23 cells rewired, 34 nets rerouted, 0 added/moved; bit 9 joins the read data at the commit island; figures of the ECO's own paths after extraction; flow func setup +9.3 ps hold +4.2 ps as ECO 2"
 release-1.2-attempt,270dbbe,signoff,22.54,0,7.33,0,0,121231,,"make release from a clean clone, 05:40 to 07:10, stopped: SIGNOFF PASS smse with --release (29 passed), final DEF equal to release 1.1's; the ECO 1 level was killed for memory at 07:00 while a partial ECO 3 record run ran beside it; the ECO 3 level would have failed record (no smse_eco3 row in runs/signoff.csv at that commit)"
 eco3-whole,0eb8259,signoff,19.58,0,7.20,0,0,,,"working build: signoff run smse_eco3 -j 12 --release (66 min): SIGNOFF PASS smse_eco3 (30 passed); 0 cells added/moved, base layers unchanged; 52 nets rerouted by sign-off's count; 236.49 mW; IR 1.92/1.35 %"
+release-1.2,e693f52,signoff,22.54,0,7.33,0,0,121231,41418,"make release from a clean clone (3 h 57 min, nothing else running): SIGNOFF PASS smse with --release (29 passed); own checks 18 passed 0 failed; views of four revisions built; every stage DEF of the base as release 1.1's"
+release-1.2-eco1,e693f52,signoff,21.48,0,7.32,0,0,,,"same run: SIGNOFF PASS smse_eco1 with --release (30 passed); 275 added 6 removed 0 resized 0 moved; final DEF as release 1.1's"
+release-1.2-eco2,e693f52,signoff,21.51,0,7.36,0,0,,,"same run: SIGNOFF PASS smse_eco2 with --release (30 passed); 81 added 0 moved; final DEF as release 1.1's"
+release-1.2-eco3,e693f52,signoff,19.58,0,7.20,0,0,,,"same run: SIGNOFF PASS smse_eco3 with --release (30 passed); metal only: 0 cells added, removed, resized or moved, 23 rewired, 34 nets rerouted (52 by sign-off), base layers unchanged; final DEF as the working build's (0de5d181)"

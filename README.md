@@ -15,31 +15,27 @@ the ports, formats and rules (`interface.rst`), the units
 (`microarchitecture.rst`), the integration notes (`integration.rst`), the
 design review (`design_review.rst`) and the three functional ECOs (`eco.rst`).
 
-## Status: release 1.1, with ECO 3 signed off on its own
+## Status: release 1.2
 
-Release 1.1 (commit a2e8e8a, `runs/release-1.1.rst`) is the signed-off
-release: one `make release` from a clean checkout built the base, ECO 1 and
-ECO 2 to GDS and gave SIGNOFF PASS with the sign-off's release bars at all
-three levels, with every own check passing.
-
-ECO 3 is built and signed off on its own. Its whole sign-off with the
-release bars (`signoff run signoff/smse_eco3.toml -j 12 --release`, 66
-minutes), on the working build at commit 0eb8259, gave:
+Release 1.2 (commit e693f52, `runs/release-1.2.rst`) is the signed-off
+release: one `make release` from a clean checkout, into an empty build
+folder, built the base, ECO 1, ECO 2 and ECO 3 to GDS and gave SIGNOFF PASS
+with the sign-off's release bars at all four levels, with every own check
+and bad case passing (3 hours 57 minutes):
 
 ```
+SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 SIGNOFF PASS smse_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-Release 1.2, one `make release` of all four levels from a clean checkout,
-is **not made yet** and stays open. The one attempt,
-at commit 270dbbe, passed the base with the release bars (its final DEF has
-the SHA-256 of release 1.1's) and was stopped after its ECO 1 level was killed
-for memory, while a record run of ECO 3 ran beside it. That commit also had
-no recorded figures for ECO 3, so its ECO 3 level would have failed the
-record check; commit 0eb8259 adds them. A whole release takes about four and
-a quarter hours on this machine.
+Release 1.1 (commit a2e8e8a, `runs/release-1.1.rst`) stays buildable from
+its own commit. An earlier attempt at release 1.2, at commit 270dbbe, was
+stopped when its ECO 1 level was killed for memory beside another run
+(`runs/runs.csv`).
 
-What release 1.2 ships once it is made: four revisions with the same outline, pins, macros and clock
+Release 1.2 ships four revisions with the same outline, pins, macros and clock
 tree. The base (`smse`) has no ECO. ECO 1 (`smse_eco1`, on the base) rejects
 records under an old key once the new key is in use. ECO 2 (`smse_eco2`, on
 ECO 1) adds the REPLAY flag and its mask bit. ECO 3 (`smse_eco3`, on ECO 2)
@@ -53,7 +49,9 @@ at SS, TT and FF, and the SDC of the functional and shift modes. How chip
 integration uses them is in the integration notes.
 
 What changed since release 1.1 is ECO 3 alone. The base, ECO 1 and ECO 2 are
-rebuilt from the same sources and give the same layouts (the final DEF of the base in the attempt above has the SHA-256 of release 1.1's). ECO 3 is a
+rebuilt from the same sources and give the same layouts: their final DEFs
+have the SHA-256 of release 1.1's, and every figure of their reports equals
+release 1.1's. ECO 3 is a
 change in metal on ECO 2's routed layout: its logic comes from the spare
 cells that the base placed in two islands, and no cell is added, removed,
 moved or resized (`runs/eco3.rst`).
@@ -89,9 +87,9 @@ only for the secure test entry and exit (design review T-1, T-2, S-3), at the
 frozen outline of 280.260 x 210.870 um (`flow/outline.toml`,
 `runs/rtl-freeze.rst`, `runs/test-entry.rst`).
 
-The figures below come from the release 1.1 run at commit a2e8e8a
-(`build/signoff/smse`, `smse_eco1`, `smse_eco2` and the own checks of the
-same run), except the ECO 3 row, which comes from the whole sign-off of ECO 3 named there.
+The figures below come from the release 1.2 run at commit e693f52
+(`build/signoff/smse`, `smse_eco1`, `smse_eco2`, `smse_eco3` and the own
+checks of the same run). The base's figures equal release 1.1's.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -110,21 +108,17 @@ same run), except the ECO 3 row, which comes from the whole sign-off of ECO 3 na
 | DRC (KLayout deck) | no class of error beyond a stock block's | pass (128 of 638 windows) | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
 | gate-level simulation | pass | pass | sign-off `gatesim` |
-| scan shift through every chain, secure test entry and exit | pass | pass on all four revisions (ECO 3 by `make eco3-scan-sim` on the working build), 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
+| scan shift through every chain, secure test entry and exit | pass | pass on all four revisions, 43 chains; after test mode the streams stay closed until `rst_core_n` | `make scan-sim` |
 | four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
 | coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
 | power | (reported) | 236.4 mW on the workload at TT (236.6 mW in release 1.0) | sign-off `power` |
 | ECO 1 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 275 added, 6 removed, 0 resized, 0 moved | sign-off `smse_eco1`, `make eco-disturbance` |
 | ECO 2 | signed off, at most 400 cells added or moved | SIGNOFF PASS; 81 added, 0 removed, 0 resized, 0 moved | sign-off `smse_eco2`, `make eco-disturbance` |
-| ECO 3 | signed off in metal alone, at most 400 cells changed | SIGNOFF PASS with the release bars (commit 0eb8259); 0 added, removed, resized or moved, base layers unchanged, 23 cells rewired; setup +19.6 ps at SS, hold +7.2 ps at FF, IR 1.92 % and 1.35 % | sign-off `smse_eco3` (`frozen` with the base layers), `make eco-disturbance` |
-| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all four revisions; the LEF check passes 27 of 27 items on each (ECO 3 on the working build) | `make views-all`, `make lef-check` |
+| ECO 3 | signed off in metal alone, at most 400 cells changed | SIGNOFF PASS; 0 added, removed, resized or moved, base layers unchanged, 23 cells rewired; setup +19.6 ps at SS, hold +7.2 ps at FF, IR 1.92 % and 1.35 % | sign-off `smse_eco3` (`frozen` with the base layers), `make eco-disturbance` |
+| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all four revisions; the LEF check passes 27 of 27 items on each | `make views-all`, `make lef-check` |
 
 Open items, none of them a sign-off miss:
-
-- Release 1.2 is not made: the four levels have not yet passed in one
-  `make release` from a clean checkout (status above). ECO 3's figures are
-  those of its own whole sign-off on the working build at commit 0eb8259.
 
 - The hold buffers that remain pad mostly input port paths: the
   pass-through bits take about two each for the port repair's 20 ps margin,
@@ -143,6 +137,23 @@ Open items, none of them a sign-off miss:
   equivalence checks pair them with the RTL by function.
 - ECO 3 used 20 of the 84 spares. The configuration island has no OR2 left,
   and a fourth change in metal would start from 26 and 38 free spares.
+- ECO 3's slowest new nets are the spare flops' outputs, 287 and 280 ps of
+  slew against the 320 ps limit at SS (four loads, 71 um each; run record
+  *ECO 3*).
+- The port paths of `clk_core` count from one register that sign-off picks
+  nearest the mean clock arrival, and a change of hundredths of a picosecond
+  in that mean moved them by 4.3 ps at SS between ECO 2 and ECO 3 (0.2 ps
+  at FF). ECO 3's port paths still meet with +19.6 ps of setup and +20.1 ps
+  of hold at SS and +7.2 ps of hold at FF, but a later change may move them
+  by as much again without touching them.
+- Sign-off's figure `rtl_simulation_s` for the bench's twelve runs reads
+  36.1, 40.2, 38.6 and 38.9 s on the base, ECO 1, ECO 2 and ECO 3 in the
+  release 1.2 run (42.5 s
+  on ECO 3's working build), around the guideline of 40 s for all runs
+  together, which sign-off does not judge; mutants and gate runs repeat
+  them. ECO 3's interrupt-timing steps take a
+  write-1-to-clear and a mask write to act after the same number of cycles
+  (open question 7 of the testbench notes in ECO 3's patch).
 - Three control mutants survive in the sign-off's draw, each with its reason
   in `tb/README.rst`. The test controller's mutants that act only while
   `test_mode` is 1 or on what a chain shifts out are caught by the gate-level
