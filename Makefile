@@ -41,7 +41,12 @@ LEF_MACROS = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4*
 
 # design
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade runs this Makefile again on its own copy of the sources (flow/grade.mk), with
+# these names set on make's command line.
+DESIGN_JSON ?= design.json
+PACKAGE ?= rtl/smse_pkg.sv
+GRADE_SETTINGS ?=
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC = constraints/smse_func.sdc
 SHIFT_SDC = constraints/smse_shift.sdc
 SYNTH_DIR = build/synth
@@ -55,7 +60,7 @@ CI_STEPS = model-test bench synth flow layout-check layout-check-bad early equiv
 
 # Stage scripts read these.
 export TOP THREADS FLOW_HOME PLATFORM_DIR LIB_SLOW LIB_TYPICAL LIB_FAST LEF_TECH LEF_CELLS LEF_MACROS
-export DONT_USE FUNC_SDC SHIFT_SDC PNR_DIR SYNTH_NETLIST
+export DONT_USE FUNC_SDC SHIFT_SDC PNR_DIR SYNTH_NETLIST PACKAGE GRADE_SETTINGS
 export NETLIST = $(SYNTH_NETLIST)
 
 # the same paths under the names that the stage rules use
@@ -183,6 +188,9 @@ endif
 
 # ECOs: patched copies of the tree, their checks and their synthesis
 -include eco/eco.mk
+
+# the 1.2 GHz speed grade
+-include flow/grade.mk
 
 # CI
 # Each step runs on its own, so one failure does not hide the others.

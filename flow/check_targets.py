@@ -546,8 +546,12 @@ def main():
     parser.add_argument("--outline", default=root / "flow/outline.toml", help="table of the die outline")
     parser.add_argument("--settings", default=root / "flow/settings.tcl")
     parser.add_argument("--slew", default=root / "build/targets", help="folder of the clock slew reports")
+    parser.add_argument("--sdc", nargs="+", default=None,
+                        help="SDC of each mode (default: every SDC in the constraints folder)")
     args = parser.parse_args()
     for name, value in vars(args).items():
+        if name == "sdc":
+            continue
         setattr(args, name, Path(os.path.relpath(value)))
 
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
@@ -556,7 +560,10 @@ def main():
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef")]
     cells, sites = read_lefs(lefs)
     halo = float(read_settings(args.settings)["macro_halo"])
-    sdcs = sorted(Path(args.constraints).glob("*.sdc"))
+    if args.sdc is not None:
+        sdcs = [Path(os.path.relpath(path)) for path in args.sdc]
+    else:
+        sdcs = sorted(Path(args.constraints).glob("*.sdc"))
 
     results = Results()
     check_utilization(results, args.start, cells, sites, halo, args.outline)

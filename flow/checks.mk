@@ -1,11 +1,11 @@
 # Targets of the specification that sign-off does not measure, checked on the built layout
 
-TARGETS_DIR = build/targets
+TARGETS_DIR ?= build/targets
 TARGETS_BAD = tests/cases/targets_bad
 
 # SDC files that limit the slew on clock paths. The trees of each such mode are measured at
 # both corners before the check reads them; the check fails a limited mode without them.
-CLOCK_SLEW_SDC = $(shell grep -lE -- '^[^#]*set_max_transition[^#]*-clock_path' constraints/*.sdc)
+CLOCK_SLEW_SDC = $(shell grep -lE -- '^[^#]*set_max_transition[^#]*-clock_path' $(FUNC_SDC) $(SHIFT_SDC))
 
 OWN_CHECKS += target-check target-check-bad
 
@@ -24,7 +24,7 @@ target-check: $(PNR_DIR)/2_2_scan.def $(PNR_DIR)/final.def
 	      $(PNR) -log $(TARGETS_DIR)/clock_slew_$${mode}_$$corner.log flow/clock_slew.tcl > /dev/null; \
 	  done; \
 	done
-	@$(PYTHON) flow/check_targets.py --slew $(TARGETS_DIR) > $(TARGETS_DIR)/target_check.log; \
+	@$(PYTHON) flow/check_targets.py --slew $(TARGETS_DIR) --sdc $(FUNC_SDC) $(SHIFT_SDC) > $(TARGETS_DIR)/target_check.log; \
 	  status=$$?; cat $(TARGETS_DIR)/target_check.log; exit $$status
 
 # Every item must fail on the bad case, each for the reason that expected.txt gives it, and

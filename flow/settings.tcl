@@ -412,3 +412,12 @@ set filler_cells {}
 foreach flavor {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# ---------------------------------------------------------------- speed grade
+
+# A speed grade is the same flow with some of these settings changed: its own file, read last,
+# sets them anew (the make variable GRADE_SETTINGS names it).
+set grade_settings [env_or GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -27,8 +27,8 @@
 #   final           final.odb, final.def, final.v, final.spef and final.gds
 
 # Every stage reads flow/settings.tcl, which takes the package's sizes and every kit path and
-# cell list that the Makefile exports.
-FLOW_SCRIPTS = flow/settings.tcl rtl/smse_pkg.sv
+# cell list that the Makefile exports, and a speed grade's own settings file where one is named.
+FLOW_SCRIPTS = flow/settings.tcl $(PACKAGE) $(GRADE_SETTINGS)
 FLOW_SETTINGS = $(PLATFORM_DIR) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) $(LIB_SLOW) $(LIB_TYPICAL) \
   $(LIB_FAST) $(DONT_USE)
 
@@ -193,3 +193,10 @@ test-entry-paths: $(PNR_DIR)/final.def
 hold-study: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/final.def
 	$(call pnr_stage,hold_correlation)
 	$(call pnr_stage,hold_sources)
+
+# Timing by path class of a layout at SS and FF: the final layout by default, or CLASS_DB with
+# CLASS_PARASITICS (see flow/class_timing.tcl). A report, not a stage.
+.PHONY: class-timing
+
+class-timing:
+	$(call pnr_stage,class_timing)
