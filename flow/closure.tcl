@@ -117,6 +117,18 @@ if {![info exists ::env(CLOSURE_DB)]} {
       set late [lsearch -all -inline -exact -not [lmap name [lsort -unique $late] {
         expr {[dict exists $swapped $name] ? $name : ""}}] ""]
     }
+    # A path may also be late through a swap that none of its cells or nets shows, such as
+    # a load that moved the slew of a net further back: then every swapped cell in the
+    # fan-in of its endpoint goes back.
+    if {![llength $late]} {
+      foreach path [recovery_misses] {
+        foreach cell [get_fanin -to [get_property $path endpoint] -flat -only_cells] {
+          set name [get_full_name $cell]
+          if {[dict exists $swapped $name]} { lappend late $name }
+        }
+      }
+      set late [lsort -unique $late]
+    }
     if {![llength $late]} { break }
     foreach name $late {
       [$block findInst $name] swapMaster [dict get $swapped $name]
@@ -124,8 +136,14 @@ if {![info exists ::env(CLOSURE_DB)]} {
       incr taken_back
     }
   }
-  if {[llength [recovery_misses]]} {
-    error "power recovery left setup under [format %.2f $recovery_floor] ps"
+  set misses [recovery_misses]
+  if {[llength $misses]} {
+    foreach path [lrange $misses 0 9] {
+      puts [format "recovery miss: %.2f ps at %s from %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    error "power recovery left setup under [format %.2f $recovery_floor] ps at [llength $misses] endpoints\
+      after $pass passes, [dict size $swapped] cells still swapped"
   }
   puts [format "closure: power recovery down to %.2f ps, %d cells from SLVT to LVT, %d taken back" \
     $recovery_floor [dict size $swapped] $taken_back]
