@@ -57,6 +57,31 @@ proc location {inst} {
   return [list [um $x] [um $y]]
 }
 
+# The box that holds an island's spare cells, from their outlines, in um:
+# {x_min y_min x_max y_max}
+proc island_box {island} {
+  set box {}
+  foreach inst [$::block getInsts] {
+    if {![string match spare_${island}_* [$inst getName]]} { continue }
+    set bbox [$inst getBBox]
+    set edges [list [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]
+    if {![llength $box]} {
+      set box $edges
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+        [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+    }
+  }
+  if {![llength $box]} { error "no spare cell of the $island island" }
+  return $box
+}
+
+# the point of an island's box nearest to a given point
+proc island_point_towards {island x y} {
+  lassign [island_box $island] x_min y_min x_max y_max
+  return [list [expr {min(max($x, $x_min), $x_max)}] [expr {min(max($y, $y_min), $y_max)}]]
+}
+
 # A spare is free while every input sits on its island's tie net and its
 # outputs drive nothing. The one nearest to the given point is taken.
 set used_spares {}
@@ -186,8 +211,13 @@ proc true_polarity_nets {net polarity} {
   return $nets
 }
 
-set island_x 141.0
-set island_y 117.0
+# The configuration island's spares are taken nearest to its centre, as its logic
+# joins flags, masks and the interrupt on every side of it.
+lassign [island_box config] box_x_min box_y_min box_x_max box_y_max
+set island_x [expr {($box_x_min + $box_x_max) / 2}]
+set island_y [expr {($box_y_min + $box_y_max) / 2}]
+puts [format "configuration island: box (%.3f, %.3f) to (%.3f, %.3f) um, spares taken nearest to (%.3f, %.3f)" \
+  $box_x_min $box_y_min $box_x_max $box_y_max $island_x $island_y]
 set data_nine ""
 set best_distance 1e9
 foreach net [true_polarity_nets [pin_net [register u_mg.cfg_data\[9\]] QN] 0] {
@@ -258,8 +288,13 @@ set decode_all [spare_gate config NOR2x1 $island_x $island_y \
   A [spare_gate config NAND2x1 $island_x $island_y A [lindex $decode 0] B [lindex $decode 1]] \
   B [spare_gate config NAND2x1 $island_x $island_y A [lindex $decode 2] B [lindex $decode 3]]]
 
-set commit_x 116.0
-set commit_y 158.0
+# The commit island's spares make bit 9 of the read data, which joins the data
+# where it enters rsp_data[9]'s read multiplexer, so they are taken nearest to
+# the corner of the island that faces that multiplexer.
+lassign [location $read_mux] mux_x mux_y
+lassign [island_point_towards commit $mux_x $mux_y] commit_x commit_y
+puts [format "commit island: box %s um, spares taken nearest to (%.3f, %.3f), towards the read multiplexer at (%.3f, %.3f)" \
+  [lmap value [island_box commit] { format %.3f $value }] $commit_x $commit_y $mux_x $mux_y]
 set bit_nine [spare_gate commit OAI22x1 $commit_x $commit_y \
   A1 $select_mask A2 $flag_nine_inverted B1 $select_flags B2 $mask_nine_inverted]
 set read_bit_inverted [spare_gate commit NAND2x1 $commit_x $commit_y \
