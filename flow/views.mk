@@ -1,4 +1,4 @@
-# Hand-off views of the base and the three ECO revisions, included by the top Makefile
+# Hand-off views of the base, the three ECO revisions and the 1.2 GHz grade, included by the top Makefile
 
 # Each revision's views come from its own routed database and go to
 # build/views/REVISION: the GDS and netlist as routed, the abstract, SPEF and
@@ -13,11 +13,19 @@
 # inputs mg_in_tkeep[14:0].
 
 VIEWS_ROOT = build/views
-VIEW_REVISIONS = smse smse_eco1 smse_eco2 smse_eco3
+VIEW_REVISIONS = smse smse_eco1 smse_eco2 smse_eco3 smse_1200
 VIEW_LAYOUT_smse = $(PNR_DIR)
 VIEW_LAYOUT_smse_eco1 = build/eco1/pnr
 VIEW_LAYOUT_smse_eco2 = build/eco2/pnr
 VIEW_LAYOUT_smse_eco3 = build/eco3/pnr
+VIEW_LAYOUT_smse_1200 = build/smse_1200/pnr
+
+# The grade has constraints and settings of its own; the other revisions take the base's.
+VIEW_FUNC_SDC_smse_1200 = constraints/smse_1200_func.sdc
+VIEW_SHIFT_SDC_smse_1200 = constraints/smse_1200_shift.sdc
+VIEW_SETTINGS_smse_1200 = flow/smse_1200.tcl
+view_func_sdc = $(or $(VIEW_FUNC_SDC_$(1)),$(FUNC_SDC))
+view_shift_sdc = $(or $(VIEW_SHIFT_SDC_$(1)),$(SHIFT_SDC))
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_STEPS = abstract $(VIEW_CORNERS) $(VIEW_MODES)
@@ -25,29 +33,32 @@ VIEW_STEPS = abstract $(VIEW_CORNERS) $(VIEW_MODES)
 view_files = $(addprefix $(VIEWS_ROOT)/$(1)/$(1),.gds .v .lef \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) $(addprefix _,$(addsuffix .sdc,$(VIEW_MODES))))
 
-.PHONY: views views-all views-base views-eco1 views-eco2 views-eco3 lef-check lef-check-bad
+.PHONY: views views-all views-base views-eco1 views-eco2 views-eco3 views-grade lef-check lef-check-bad
 
 views: views-all
-views-all: views-base views-eco1 views-eco2 views-eco3
+views-all: views-base views-eco1 views-eco2 views-eco3 views-grade
 views-base: $(call view_files,smse)
 views-eco1: $(call view_files,smse_eco1)
 views-eco2: $(call view_files,smse_eco2)
 views-eco3: $(call view_files,smse_eco3)
+views-grade: $(call view_files,smse_1200)
 
 # One layout session a step, each timed. The SDC steps read the SPEF files
 # that the corner steps wrote.
 define view_rules
 INPUTS_views_$(1) = $(VIEW_LAYOUT_$(1))/final.def $(VIEW_LAYOUT_$(1))/final.gds \
-  flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl
+  flow/views.tcl flow/settings.tcl $(call view_func_sdc,$(1)) $(call view_shift_sdc,$(1)) /opt/signoff/sdc.tcl \
+  $(VIEW_SETTINGS_$(1))
 SETTINGS_views_$(1) = $(VIEW_STEPS) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST)
 
 $(call view_files,$(1)) &: $(STAMP_DIR)/views_$(1).sha256
 	rm -rf $(VIEWS_ROOT)/$(1) $(VIEWS_ROOT)/work/$(1)
 	mkdir -p $(VIEWS_ROOT)/$(1) $(VIEWS_ROOT)/work/$(1)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_ROOT)/work/$(1)/func_undriven.sdc
+	grep -v set_driving_cell $(call view_func_sdc,$(1)) > $(VIEWS_ROOT)/work/$(1)/func_undriven.sdc
 	for step in $(VIEW_STEPS); do \
 	  start=$$$$(date +%s); \
 	  PNR_DIR=$(VIEW_LAYOUT_$(1)) VIEW=$$$$step VIEW_REVISION=$(1) VIEWS_DIR=$(VIEWS_ROOT)/$(1) \
+	    SDC_FUNC=$(call view_func_sdc,$(1)) SDC_SHIFT=$(call view_shift_sdc,$(1)) GRADE_SETTINGS=$(VIEW_SETTINGS_$(1)) \
 	    VIEW_WORK_DIR=$(VIEWS_ROOT)/work/$(1) \
 	    $(PNR) -log $(VIEWS_ROOT)/work/$(1)/$$$$step.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(VIEWS_ROOT)/work/$(1)/$$$$step.log; exit 1; }; \
