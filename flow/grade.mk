@@ -13,17 +13,23 @@ GRADE_SETTINGS_FILE = flow/$(GRADE).tcl
 GRADE_FUNC_SDC = constraints/$(GRADE)_func.sdc
 GRADE_SHIFT_SDC = constraints/$(GRADE)_shift.sdc
 GRADE_CONFIG = signoff/$(GRADE).toml
+GRADE_PERIOD_NS = 0.833
+
+# A trial of the grade's layout (GRADE_TRIAL=NAME) builds in a folder of its own, so that the
+# grade's layout stays as it is meanwhile.
+GRADE_BUILD = $(if $(GRADE_TRIAL),$(GRADE_DIR)/$(GRADE_TRIAL),$(GRADE_DIR))
 
 # the names that the grade's run of this Makefile takes on its command line
 GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_DIR)/design.json \
   PACKAGE=$(GRADE_DIR)/src/rtl/smse_pkg.sv GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-  SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_DIR)/pnr EQUIV_DIR=$(GRADE_DIR)/equiv \
-  STAMP_DIR=$(GRADE_DIR)/stamps VIEWS_DIR=$(GRADE_DIR)/views TARGETS_DIR=$(GRADE_DIR)/targets \
-  GATE_DIR=$(GRADE_DIR)/gate
+  SYNTH_DIR=$(GRADE_BUILD)/synth PNR_DIR=$(GRADE_BUILD)/pnr EQUIV_DIR=$(GRADE_BUILD)/equiv \
+  STAMP_DIR=$(GRADE_BUILD)/stamps VIEWS_DIR=$(GRADE_BUILD)/views TARGETS_DIR=$(GRADE_BUILD)/targets \
+  GATE_DIR=$(GRADE_BUILD)/gate
 
 # patched copy of the tree; a hunk that does not apply exactly stops here
-INPUTS_grade_src = $(GRADE_PATCHES) $(ECO_TREE_FILES)
+INPUTS_grade_src = $(GRADE_PATCHES) $(ECO_TREE_FILES) flow/grade_design.py
+SETTINGS_grade_src = $(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC)
 
 .PHONY: grade grade-src grade-unit grade-bench grade-cells signoff-$(GRADE) grade-class-timing
 
@@ -38,9 +44,10 @@ $(GRADE_DIR)/design.json: $(STAMP_DIR)/grade_src.sha256
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_DIR)/src < $$patch || exit 1; \
 	done
 	test -z "$$(find $(GRADE_DIR)/src -name '*.rej' -o -name '*.orig')"
-# sign-off reads the paths of design.json from the project's root
-	sed 's#"\(rtl\|tb\|doc\|model\|constraints\)/#"$(GRADE_DIR)/src/\1/#g' $(GRADE_DIR)/src/design.json \
-	  > $(GRADE_DIR)/design.json
+# sign-off reads the paths of design.json from the project's root, and runs the bench at the
+# grade's period
+	$(PYTHON) flow/grade_design.py $(GRADE_DIR)/src/design.json $(GRADE_DIR)/design.json \
+	  --prefix $(GRADE_DIR)/src --clock clk_core $(GRADE_PERIOD_NS) --sdc $(GRADE_FUNC_SDC)
 
 # the unit testbenches of tb/unit on the grade's RTL
 grade-unit: $(GRADE_DIR)/design.json
