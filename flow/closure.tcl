@@ -32,9 +32,21 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# swaps
+# swaps; the units that stay off SLVT take none
+set held {}
+foreach pattern $slvt_free_units {
+  foreach inst [unit_cells $pattern] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves \
   -setup_margin $closure_setup_margin -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 
 # ---------------------------------------------------------------- power recovery
 

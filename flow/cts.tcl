@@ -272,9 +272,10 @@ report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_port_hold
+if {[llength $slvt_free_units]} { units_off_slvt }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

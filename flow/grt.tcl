@@ -31,9 +31,10 @@ report_tns
 
 global_route -start_incremental
 repair_design_all_nets
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_port_hold
+if {[llength $slvt_free_units]} { units_off_slvt }
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
 check_placement -verbose

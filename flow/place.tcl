@@ -208,7 +208,7 @@ detailed_placement
 # Setup repair on placement wires, so the clock tree starts from a placement
 # whose paths fit the period. The margin covers part of what routing adds.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+repair_setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -413,6 +413,127 @@ foreach flavor {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
+# ---------------------------------------------------------------- thresholds by unit
+
+# Units whose gates stay off SLVT, each a pattern on the names of its registers. A gate is the
+# unit's when everything that it drives, through other gates, ends on data pins of the unit's
+# registers. The base sets none; a speed grade may.
+set slvt_free_units {}
+
+# the unit's registers and gates as a list of dbInst
+proc unit_cells {pattern} {
+  set block [ord::get_db_block]
+  set ends [dict create]
+  set registers {}
+  set start {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![is_sequential $master] || ![regexp $pattern [$inst getName]]} { continue }
+    lappend registers $inst
+    set iterm [$inst findITerm D]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    dict set ends [$iterm getId] 1
+    lappend start [$iterm getNet]
+  }
+  # gates behind the unit's data pins, through gates alone
+  set cone [dict create]
+  while {[llength $start]} {
+    set net [lindex $start end]
+    set start [lrange $start 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_sequential $master] || [dict exists $cone $inst]} { continue }
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend start [$input getNet] }
+      }
+    }
+  }
+  # a gate stays the unit's while every load of its outputs is a gate of the unit or a data
+  # pin of the unit's registers, and no port reads its net
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $cone] {
+      set own 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} { set own 0; break }
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || ![$load isInputSignal]} { continue }
+          if {[dict exists $ends [$load getId]] || [dict exists $cone [$load getInst]]} { continue }
+          set own 0
+          break
+        }
+        if {!$own} { break }
+      }
+      if {!$own} {
+        dict unset cone $inst
+        set changed 1
+      }
+    }
+  }
+  return [concat $registers [dict keys $cone]]
+}
+
+# The SLVT cells of those units go to their LVT twins, which have the same footprint and pins.
+# Returns the number of cells swapped.
+proc units_off_slvt {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach pattern $::slvt_free_units {
+    set cells [unit_cells $pattern]
+    set count 0
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} { continue }
+      set twin [$db findMaster ${stem}L]
+      if {$twin eq "NULL"} { error "$master of [$inst getName] has no LVT twin" }
+      $inst swapMaster $twin
+      incr count
+    }
+    puts [format "units off SLVT: %d of %d cells of {%s} from SLVT to LVT" $count [llength $cells] $pattern]
+    incr swapped $count
+  }
+  return $swapped
+}
+
+# Setup repair of a stage. Where units stay off SLVT, the first repair holds their cells as they
+# are, so that it takes SLVT for the other paths alone; then the units' cells come off SLVT
+# (buffers that the first repair put on their nets among them) and a second repair, with no SLVT
+# cell to choose, closes their paths by sizing and buffering in LVT and RVT.
+proc repair_setup {args} {
+  if {![llength $::slvt_free_units]} {
+    repair_timing -setup {*}$args
+    return
+  }
+  set held {}
+  foreach pattern $::slvt_free_units {
+    foreach inst [unit_cells $pattern] {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  repair_timing -setup {*}$args
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  units_off_slvt
+  set free {}
+  foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+    if {![get_property $cell dont_use]} { lappend free $cell }
+  }
+  set_dont_use $free
+  repair_timing -setup {*}$args
+  unset_dont_use $free
+  units_off_slvt
+}
+
 # ---------------------------------------------------------------- speed grade
 
 # A speed grade is the same flow with some of these settings changed: its own file, read last,
