@@ -8,7 +8,7 @@
 
 GRADE = smse_1200
 GRADE_DIR = build/$(GRADE)
-GRADE_PATCHES = eco/eco1.patch eco/eco2.patch eco/eco3.patch
+GRADE_PATCHES = eco/eco1.patch eco/eco2.patch eco/eco3.patch eco/smse_1200.patch
 GRADE_SETTINGS_FILE = flow/$(GRADE).tcl
 GRADE_FUNC_SDC = constraints/$(GRADE)_func.sdc
 GRADE_SHIFT_SDC = constraints/$(GRADE)_shift.sdc
@@ -84,8 +84,27 @@ grade-cells: grade-synth
 signoff-$(GRADE): $(GRADE_DIR)/design.json
 	+$(GRADE_MAKE) signoff-run
 
+# Poly1305 held off SLVT (design review DR-19): each unit's cells by threshold on the grade's
+# routed netlist. The bad case puts one Poly1305 register of that netlist on SLVT.
+GRADE_VT_ARGS = --lef $(LEF_CELLS) $(LEF_MACROS) --no-slvt poly1305
+
+.PHONY: grade-vt-check grade-vt-check-bad
+
+grade-vt-check: $(GRADE_DIR)/design.json
+	@$(PYTHON) flow/vt_by_unit.py $(GRADE_DIR)/pnr/final.v $(GRADE_VT_ARGS) > $(GRADE_DIR)/vt_by_unit.txt; \
+	  status=$$?; cat $(GRADE_DIR)/vt_by_unit.txt; exit $$status
+
+grade-vt-check-bad: $(GRADE_DIR)/design.json
+	@mkdir -p $(GRADE_DIR)/bad
+	@sed -E '0,/^( *[A-Za-z0-9]+_ASAP7_75t_)(R|L)( +\\u_lane\[0\]\.u_lane\.u_poly1305\.)/s//\1SL\3/' \
+	  $(GRADE_DIR)/pnr/final.v > $(GRADE_DIR)/bad/final_slvt.v
+	@if $(PYTHON) flow/vt_by_unit.py $(GRADE_DIR)/bad/final_slvt.v $(GRADE_VT_ARGS) > $(GRADE_DIR)/bad/vt_by_unit.txt; then \
+	  cat $(GRADE_DIR)/bad/vt_by_unit.txt; echo "the threshold check passed the bad case"; exit 1; fi
+	@grep -E "^VT FAIL poly1305 holds 1 SLVT cells$$" $(GRADE_DIR)/bad/vt_by_unit.txt || \
+	  { cat $(GRADE_DIR)/bad/vt_by_unit.txt; echo "the bad case failed, but not on its one Poly1305 register"; exit 1; }
+
 grade: grade-unit grade-bench grade-cells grade-flow
 
 SIGNOFF_REVISIONS += signoff-$(GRADE)
-OWN_CHECKS += grade-unit grade-target-check grade-scan-sim grade-reset-x-sim
+OWN_CHECKS += grade-unit grade-target-check grade-scan-sim grade-reset-x-sim grade-vt-check grade-vt-check-bad
 CI_STEPS += grade-unit grade-bench grade-cells grade-flow grade-early grade-equiv

@@ -22,7 +22,7 @@ proc net_driver {net} {
 }
 
 proc is_link_cell {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # the clock buffer or gate that drives a flop's clock pin

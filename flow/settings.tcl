@@ -415,31 +415,18 @@ foreach flavor {R L SL} {
 
 # ---------------------------------------------------------------- thresholds by unit
 
-# Units whose gates stay off SLVT, each a pattern on the names of its registers. A gate is the
-# unit's when everything that it drives, through other gates, ends on data pins of the unit's
-# registers. The base sets none; a speed grade may.
+# Units whose gates stay off SLVT, each a pattern on the names of its registers and clock
+# gates. A gate is the unit's when everything that it drives, through other gates, ends on data
+# pins of the unit's registers or on enables of its clock gates (scan inputs aside). The base sets
+# none; a speed grade may.
 set slvt_free_units {}
 
-# the unit's registers and gates as a list of dbInst
-proc unit_cells {pattern} {
-  set block [ord::get_db_block]
-  set ends [dict create]
-  set registers {}
-  set start {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![is_sequential $master] || ![regexp $pattern [$inst getName]]} { continue }
-    lappend registers $inst
-    set iterm [$inst findITerm D]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    dict set ends [$iterm getId] 1
-    lappend start [$iterm getNet]
-  }
-  # gates behind the unit's data pins, through gates alone
+# gates behind the given nets, through gates alone, as a dict of dbInst
+proc gates_behind {nets} {
   set cone [dict create]
-  while {[llength $start]} {
-    set net [lindex $start end]
-    set start [lrange $start 0 end-1]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} { continue }
       set inst [$iterm getInst]
@@ -447,36 +434,54 @@ proc unit_cells {pattern} {
       if {[$master isBlock] || [is_sequential $master] || [dict exists $cone $inst]} { continue }
       dict set cone $inst 1
       foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend start [$input getNet] }
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
       }
     }
   }
-  # a gate stays the unit's while every load of its outputs is a gate of the unit or a data
-  # pin of the unit's registers, and no port reads its net
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [dict keys $cone] {
-      set own 1
+  return $cone
+}
+
+# the unit's registers and gates as a list of dbInst
+proc unit_cells {pattern} {
+  set block [ord::get_db_block]
+  set registers {}
+  set unit_nets {}
+  set other_nets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set own [regexp $pattern [$inst getName]]
+    if {[$master isBlock]} {
       foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
-        set net [$iterm getNet]
-        if {[llength [$net getBTerms]]} { set own 0; break }
-        foreach load [$net getITerms] {
-          if {$load eq $iterm || ![$load isInputSignal]} { continue }
-          if {[dict exists $ends [$load getId]] || [dict exists $cone [$load getInst]]} { continue }
-          set own 0
-          break
-        }
-        if {!$own} { break }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend other_nets [$iterm getNet] }
       }
-      if {!$own} {
-        dict unset cone $inst
-        set changed 1
-      }
+      continue
+    }
+    if {[is_sequential $master]} {
+      set iterm [$inst findITerm D]
+      if {$own} { lappend registers $inst }
+    } elseif {[string match ICG* [$master getName]]} {
+      set iterm [$inst findITerm ENA]
+    } else {
+      continue
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    if {$own} {
+      lappend unit_nets [$iterm getNet]
+    } else {
+      lappend other_nets [$iterm getNet]
     }
   }
-  return [concat $registers [dict keys $cone]]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend other_nets [$bterm getNet] }
+  }
+  # a gate is the unit's if it feeds the unit's data and enable pins and nothing else that
+  # has a function (scan inputs aside)
+  set others [gates_behind $other_nets]
+  set gates {}
+  foreach inst [dict keys [gates_behind $unit_nets]] {
+    if {![dict exists $others $inst]} { lappend gates $inst }
+  }
+  return [concat $registers $gates]
 }
 
 # The SLVT cells of those units go to their LVT twins, which have the same footprint and pins.

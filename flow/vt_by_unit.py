@@ -2,10 +2,10 @@
 
 Synthesis names only the registers after the RTL, so a gate belongs to a unit here by the
 registers that it feeds: each gate is traced forward through gates to the data pins of
-registers and to macro inputs, and a gate whose every such endpoint is a register of one
-unit is that unit's. Gates that feed several units, ports or macros count as shared. Clock
-tree cells (on clock nets), fillers, taps and ties are left out; registers count in their own
-unit.
+registers, the enables of clock gates and macro inputs, and a gate whose every such endpoint
+belongs to one unit is that unit's. Gates that feed several units, ports or macros count as
+shared. Clock tree cells (clock gates, and cells on clock nets), fillers, taps and ties are left
+out; registers count in their own unit.
 
 Prints a table of cells by unit and threshold (RVT, LVT, SLVT), and exits 1 when a unit named
 by --no-slvt holds an SLVT cell, or when the netlist can't be read.
@@ -27,7 +27,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|TIE)")
 REGISTER = re.compile(r"^(SDF|DFF|ICG)")
 DATA_PINS = {"D"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*)\);\s*$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
 
 
 def read_lef_outputs(paths):
@@ -50,6 +50,13 @@ def read_lef_outputs(paths):
     return outputs
 
 
+def read_outputs(path):
+    names = set()
+    for match in re.finditer(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", Path(path).read_text(), re.M):
+        names.add(match.group(1).lstrip("\\"))
+    return names
+
+
 def read_netlist(path):
     text = Path(path).read_text()
     body = text.split(";")
@@ -63,7 +70,14 @@ def read_netlist(path):
             continue
         master, name, pins = match.groups()
         name = name.lstrip("\\")
-        connections = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(pins)}
+        connections = {}
+        for pin, net in CONNECTION.findall(pins):
+            if net.startswith("{"):
+                bits = [bit.strip().lstrip("\\") for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{index}]"] = bit
+            else:
+                connections[pin] = net.strip().lstrip("\\")
         instances.append((name, master, connections))
     return instances
 
@@ -80,6 +94,7 @@ def main():
     parser.add_argument("netlist", help="flat netlist of the layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF, for the output pins")
     parser.add_argument("--no-slvt", nargs="*", default=[], help="units that must hold no SLVT cell")
+    parser.add_argument("--list", action="store_true", help="name the SLVT cells of the --no-slvt units")
     args = parser.parse_args()
 
     outputs = read_lef_outputs(args.lef)
@@ -104,17 +119,23 @@ def main():
     def is_macro(master):
         return master.startswith("fakeram")
 
-    # endpoints of each gate, by backward search from every register data pin and macro input
-    reached = defaultdict(set)
+    # endpoints of each gate, by backward search from every register data pin, clock gate
+    # enable, macro input and output port
+    starts = []
+    ports = read_outputs(args.netlist)
+    port_nets = {net for _, connections in gates.values() for net in connections.values()
+                 if net.split("[")[0] in ports}
+    starts.append((sorted(port_nets), "port"))
     for name, (master, connections) in gates.items():
-        if is_register(master):
-            pins = [connections[pin] for pin in DATA_PINS if pin in connections]
-            tag = unit_of(name)
+        if master.startswith("ICG"):
+            starts.append(([connections[pin] for pin in ("ENA",) if pin in connections], unit_of(name)))
+        elif is_register(master):
+            starts.append(([connections[pin] for pin in DATA_PINS if pin in connections], unit_of(name)))
         elif is_macro(master):
-            pins = [net for pin, net in connections.items() if pin not in outputs[master]]
-            tag = "macro"
-        else:
-            continue
+            starts.append(([net for pin, net in connections.items() if pin not in outputs[master]], "macro"))
+
+    reached = defaultdict(set)
+    for pins, tag in starts:
         stack = list(pins)
         seen = set()
         while stack:
@@ -130,9 +151,12 @@ def main():
             stack.extend(net for pin, net in gate_connections.items() if pin not in outputs[gate_master])
 
     counts = defaultdict(lambda: defaultdict(int))
+    listed = []
     for name, (master, connections) in gates.items():
         match = VT.search(master)
         if not match or PHYSICAL.match(master) or is_macro(master):
+            continue
+        if master.startswith("ICG"):
             continue
         if any(net.startswith("clknet") for pin, net in connections.items() if pin in outputs[master]):
             continue
@@ -140,8 +164,10 @@ def main():
             unit = unit_of(name)
         else:
             tags = reached.get(name, set())
-            unit = next(iter(tags)) if len(tags) == 1 and "macro" not in tags else "shared"
+            unit = next(iter(tags)) if len(tags) == 1 and not tags & {"macro", "port"} else "shared"
         counts[unit][match.group(1)] += 1
+        if args.list and unit in args.no_slvt and match.group(1) == "SL":
+            listed.append(f"{unit} {name} {master}")
 
     total = defaultdict(int)
     print(f"{'unit':10} {'cells':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SLVT %':>7}")
@@ -155,6 +181,8 @@ def main():
     cells = sum(total.values())
     print(f"{'all':10} {cells:8d} {total['R']:8d} {total['L']:8d} {total['SL']:8d} {100.0 * total['SL'] / cells:7.2f}")
 
+    for line in listed:
+        print(f"SLVT {line}")
     failed = [unit for unit in args.no_slvt if counts[unit]["SL"]]
     for unit in failed:
         print(f"VT FAIL {unit} holds {counts[unit]['SL']} SLVT cells")
