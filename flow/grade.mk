@@ -103,8 +103,15 @@ grade-vt-check-bad: $(GRADE_DIR)/design.json
 	@grep -E "^VT FAIL poly1305 holds 1 SLVT cells$$" $(GRADE_DIR)/bad/vt_by_unit.txt || \
 	  { cat $(GRADE_DIR)/bad/vt_by_unit.txt; echo "the bad case failed, but not on its one Poly1305 register"; exit 1; }
 
+# the grade's routed layout against signoff/pending, as the base's is held in CI
+.PHONY: grade-layout-check
+
+grade-layout-check: $(GRADE_DIR)/design.json
+	$(PYTHON) flow/check_layout.py $(GRADE_DIR)/pnr/reports signoff/pending --name $(GRADE)
+
 grade: grade-unit grade-bench grade-cells grade-flow
 
 SIGNOFF_REVISIONS += signoff-$(GRADE)
 OWN_CHECKS += grade-unit grade-target-check grade-scan-sim grade-reset-x-sim grade-vt-check grade-vt-check-bad
-CI_STEPS += grade-unit grade-bench grade-cells grade-flow grade-early grade-equiv
+CI_STEPS += grade-unit grade-bench grade-cells grade-flow grade-layout-check grade-early grade-equiv grade-vt-check \
+  grade-vt-check-bad
