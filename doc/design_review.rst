@@ -310,10 +310,10 @@ ECO 3 review
 ------------
 
 The plan of ECO 3 was reviewed before its RTL (DR-14 to DR-16). Once the
-patched documents and the layout plan stood, a reviewer who had no part in
-the ECO worked concrete cases through them against the requirements and
-reported the three faults R3-1 to R3-3. The cases that passed are listed in
-the run record *ECO 3*.
+patched documents and the layout plan stood, they were read again apart
+from their writing, with concrete cases worked through them against the
+requirements, and that read found the three faults R3-1 to R3-3. The cases
+that passed are listed in the run record *ECO 3*.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +391,88 @@ the run record *ECO 3*.
        AND2, on the way.
      - The layout script's path report (+48.5 ps at SS after extraction);
        sign-off ``slack`` on ``smse_eco3``.
+
+Speed grade review
+------------------
+
+The plan of the 1.2 GHz grade was reviewed before its layout (DR-17 to
+DR-21), and release 1.2 was read again for what the grade would reuse
+(R4-1). The figures are those of the grade's run record *Speed grade
+smse_1200*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - ``mg_out_tready`` to the management output register is +19.6 ps at
+       909 ps, and with the 365 ps outside delay fixed its inside budget
+       falls from 517 to 441 ps, so about -56 ps at 833 ps. The register
+       already sits at the east pins. ``rst_core_n`` to ``tr_out_tvalid``
+       would be about -45 ps.
+     - high
+     - ECO 3's routed layout was timed at 833 ps before any layout work:
+       -43.6 and -48.5 ps. Cell by cell, nothing but the load term and its
+       145-bit fan-out lies on the ``tready`` pin, so no RTL change was
+       made for it; the fresh layout buffers the fan-out and the reset
+       wire. The reset path keeps its bound of one ``clk_core`` period,
+       with its reason in the grade's constraints.
+     - The report in the run record; sign-off ``slack`` on ``smse_1200``
+       (+32.5 ps and +35.9 ps on these two paths).
+   * - DR-18
+     - The half-round budget assumed 95 ps clock to output and 20 ps setup;
+       the placed SDFHx1 gives 63 and 30 ps, so the room at 833 ps is
+       712 ps against 752 ps used. The half round and the context check
+       are loops with no spare cycle.
+     - high
+     - Budgets taken from the placed cells. Neither loop's RTL changed;
+       SLVT is kept for them and for the port paths.
+     - Placed timing at SS by class in the run record (half round
+       +43.8 ps, context check +68.9 ps on ideal clocks); sign-off
+       ``slack`` (+22.1 ps and +41.2 ps).
+   * - DR-19
+     - SLVT on Poly1305 and ChaCha20 together would exceed the budget of
+       35%, and Poly1305's fallback stage changes the unit testbench's
+       ``BLOCK_CYCLES``, which make did not run.
+     - medium
+     - Every repair holds Poly1305 off SLVT. In LVT and RVT its eight-level
+       carry-save array missed by 16 ps after routing in three layouts, so
+       the grade's patch multiplies in six 22-bit slices (8 cycles a block,
+       512 of 697 cycles for the largest record) and copies the step
+       registers that select the final add's operands. The unit
+       testbench's ``BLOCK_CYCLES`` is 8 in the same patch, and
+       ``make grade-unit`` runs every unit testbench on the grade's RTL.
+     - ``make grade-vt-check`` (no SLVT cell in Poly1305) and its bad case;
+       the SLVT share in ``make grade-target-check``; ``make grade-unit``
+       in make and CI; bench ``block_cycles`` 41.0.
+   * - DR-20
+     - ECO 2's function synthesized to 100,189 cells at 909 ps, and a
+       tighter clock could add 8 to 24%, over the machine's fit of
+       110,000.
+     - medium
+     - The base's recipe, and ``make grade-cells``, which fails over
+       110,000 (seen to fail with a fit of 90,000).
+     - The first synthesis, 98,576 cells, and 89,862 with the grade's
+       patch; sign-off ``size``.
+   * - DR-21
+     - Five sign-offs side by side do not fit in memory, and four levels
+       took 3 h 57 min.
+     - low
+     - Sign-offs one at a time; the release starts at the beginning of a
+       session.
+     - The release 1.3 run record, with each level's start and end.
+   * - R4-1
+     - ECO 3's layout script typed the two island centres that it searches
+       spares from, (141, 117) and (116, 158) um.
+     - low
+     - The script takes them from the islands' own spare cells: the
+       configuration island's box centre, and the corner of the commit
+       island's box that faces ``rsp_data[9]``'s read multiplexer, which is
+       where the commit spares' bit joins the read data.
+     - ECO 3 rebuilt from the base: its final DEF keeps its SHA-256
+       (0de5d181), as do ECO 1's and ECO 2's.

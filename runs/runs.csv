@@ -43,3 +43,15 @@ release-1.2,e693f52,signoff,22.54,0,7.33,0,0,121231,41418,"make release from a c
 release-1.2-eco1,e693f52,signoff,21.48,0,7.32,0,0,,,"same run: SIGNOFF PASS smse_eco1 with --release (30 passed); 275 added 6 removed 0 resized 0 moved; final DEF as release 1.1's"
 release-1.2-eco2,e693f52,signoff,21.51,0,7.36,0,0,,,"same run: SIGNOFF PASS smse_eco2 with --release (30 passed); 81 added 0 moved; final DEF as release 1.1's"
 release-1.2-eco3,e693f52,signoff,19.58,0,7.20,0,0,,,"same run: SIGNOFF PASS smse_eco3 with --release (30 passed); metal only: 0 cells added, removed, resized or moved, 23 rewired, 34 nets rerouted (52 by sign-off), base layers unchanged; final DEF as the working build's (0de5d181)"
+grade-report,2f4c1a0,eco3-at-833,-66.70,-78453.1,4.20,,,,,"report only: ECO 3's routed layout of release 1.2 timed with the grade's constraints (833 ps); tready -43.6, rst_core_n to tr_out_tvalid -48.5, check_ok -66.4, half round -60.9, Poly1305 -60.4 ps; 2261 endpoints under 0"
+grade-first,4d87115,synth,,,,,,98576,37936,"first synthesis of the grade at 833 ps (13.6% SLVT, estimate 30 ps short), under the fit of 110000"
+grade-first,4d87115,place,25.31,0,,,,,,"ideal clocks; every class above 0; 55.59% at start of placement"
+grade-first,4be30f7,route,4.94,0,8.25,0,0,115675,17611,"flow's timing after the threshold swaps; power recovery needed the fan-in take-back of 4be30f7"
+grade-first,4be30f7,signoff,21.05,0,7.62,0,0,115675,17611,"SIGNOFF FAIL smse_1200: 26 passed; power failed (workload at 0.909 ns), ir not run, record missing; Poly1305 held 7359 SLVT cells"
+grade-poly-lvt,19b0fbb,route,-15.62,,8.15,0,,,,"trial: Poly1305 off SLVT with the base's margins; grt -20.93; all misses in Poly1305"
+grade-poly-lvt2,19b0fbb,route,-16.13,-241.9,9.03,0,,,,"trial: margins 30 and 15 ps, units held in the first repair; placed +11.29, grt -25.55; 60 endpoints, all Poly1305"
+grade-poly-lvt3,19b0fbb,route,-15.86,,,0,,,,"trial: as poly-lvt2 with a clock skew bound of 12 ps (not kept); register spread 37 ps against 53"
+grade-final,70e8e5c,place,35.99,0,,,,,,"grade patch (Poly1305 in six 22-bit slices); ideal clocks; 52.23% at start of placement"
+grade-final,70e8e5c,grt,4.80,0,,0,,,,"after repair on global routes"
+grade-final,70e8e5c,route,5.33,0,8.97,0,0,108204,16705,"flow's timing; Poly1305 without SLVT; 5.19% SLVT; 3164 hold cells"
+grade-final,70e8e5c,signoff,7.96,0,6.64,0,0,108204,16705,"signoff run --record (41 min, 27 GB): SIGNOFF PASS smse_1200 (28 passed); 259.3 mW; IR 2.10/1.48 %; figures written to runs/signoff.csv"
