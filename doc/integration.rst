@@ -6,8 +6,15 @@ SRAM macros, closed at 1.1 GHz in ASAP7. The transport connects on the west
 edge and the management processor on the east edge. The host-DMA and flash
 back-end buses cross the block from north to south through two register
 stages each way, because the floorplan leaves no channel around it. Four
-revisions ship, the base and three functional ECOs, with the same outline,
-pins, macros and clock tree.
+revisions ship in release 1.2, the base and three functional ECOs, with the
+same outline, pins, macros and clock tree. A 1.2 GHz speed grade,
+``smse_1200``, carries the function of ECO 3 on the same die as a fifth level.
+
+The first estimate of the design assumed four lanes, but four lanes
+synthesized to about 155,000 cells, over the 110,000 that one whole sign-off
+run fits on this machine. ``LANES`` is therefore 2, and the block has 30
+macros in place of the 34 that four lanes need (run record *First synthesis
+at full size, four lanes*, and the specification, section Size).
 
 Each measured figure below names the run record in ``runs/`` that it comes
 from. The layout figures are those of the release 1.2 run, ``make release``
@@ -15,11 +22,6 @@ from a clean checkout of commit e693f52 with SIGNOFF PASS at all four
 levels, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
 says otherwise (run record *Release 1.2*). The base, ECO 1 and ECO 2 are
 those of release 1.1 (commit a2e8e8a), with the same DEFs and figures.
-Release 1.1's scan chains take whole clock leaves, and its base closure
-takes SLVT cells with wide slack back to LVT (run record *Scan chains by
-clock leaf*). ECO 3 is a change in metal alone on ECO 2's layout (run record
-*ECO 3*). Release 1.0 (commit 1ebbd10) has the same outline, pins, macros,
-clock tree and views format.
 
 Outline
 -------
@@ -143,6 +145,8 @@ cycles later. Firmware must then load the keys and salts again.
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
+The block is one level, so there is no hierarchy to time flat.
+
 Test mode
 ---------
 
@@ -201,10 +205,15 @@ check of the third whole sign-off). Every input is driven by a
 outside is 0.
 
 Sign-off counts these budgets from the one register whose clock arrives
-nearest the mean. Between ECO 2 and ECO 3 that choice fell on another
-register, and the derated port paths of ``clk_core`` moved by 4.3 ps at SS
-(0.2 ps at FF) with no change to the paths themselves (run record *ECO 3*).
-Take each revision's own views for its port timing.
+nearest the mean. Between ECO 2 and ECO 3 the mean moved by hundredths of a
+picosecond, and sign-off took another register, on another branch of the
+tree. With the derates its clock comes 4.3 ps later on late paths and 4.2 ps
+earlier on early ones, so the paths from the ``clk_core`` input ports lost
+4.3 ps of setup and of hold slack at SS (0.2 ps at FF) with no change to the
+paths themselves. Paths between registers did not move. ECO 3's worst setup
+path is therefore the base's own, ``mg_out_tready`` to the management output
+register, 1.9 ps below ECO 2's worst, though the change does not touch it
+(run record *ECO 3*). Take each revision's own views for its port timing.
 
 =================================  ========  =========================  ===========
 ports                              clock     func, in and out           shift
@@ -230,18 +239,19 @@ path from each reset pin to its synchronizer is held to one period.
 Views
 -----
 
-``make views-all`` builds the views of all four revisions, and
-``make views-base`` and ``views-eco1`` to ``views-eco3`` build one each. None of
-them is committed.
+``make views-all`` builds the views of all five revisions, and
+``make views-base``, ``views-eco1`` to ``views-eco3`` and ``views-grade`` build
+one each. None of them is committed.
 
-========  ==============  ==========================  ====================
+========  ==============  ==========================  =======================
 revision  target          views in                    from the layout in
-========  ==============  ==========================  ====================
+========  ==============  ==========================  =======================
 base      views-base      ``build/views/smse``        ``build/pnr``
 ECO 1     views-eco1      ``build/views/smse_eco1``   ``build/eco1/pnr``
 ECO 2     views-eco2      ``build/views/smse_eco2``   ``build/eco2/pnr``
 ECO 3     views-eco3      ``build/views/smse_eco3``   ``build/eco3/pnr``
-========  ==============  ==========================  ====================
+grade     views-grade     ``build/views/smse_1200``   ``build/smse_1200/pnr``
+========  ==============  ==========================  =======================
 
 ========  ======================================================================
 view      contents
@@ -286,29 +296,100 @@ and ECO 3 gives records under a retired key a flag of their own, RETIRED
 live key (*Functional ECOs*). None adds a port. Each is a script on the
 routed database of the one below, so ECO 3 contains all three changes. Each
 keeps the die, macros, pins, placement and clock tree of the layout below
-it. ECO 1 and ECO 2 add cells, at most 400; ECO 3 is made in metal alone
-from the base's spare cells, so its base layers are those of ECO 2 and the
-chip can take it as a metal change of ECO 2.
+it. ECO 1 and ECO 2 add cells, at most 400. ECO 3 is made in metal alone
+from the spare cells that the base placed in two islands, and no cell is
+added, removed, moved or resized, so its base layers are those of ECO 2 and
+the chip can take it as a metal change of ECO 2.
 
-=================================  ==================  ==================  ==========================
-figure                             ECO 1, on the base  ECO 2, on ECO 1     ECO 3, on ECO 2
-=================================  ==================  ==================  ==========================
-cells added                        275                 81                  0
-cells removed                      6                   0                   0
-cells resized, moved               0, 0                0, 0                0, 0
-cells rewired                                                              23 (20 of them spares)
-nets rerouted                      396                 79                  34
-placement, clock tree, pins        unchanged           unchanged           unchanged, base layers too
-=================================  ==================  ==================  ==========================
+==============================================  ==================  ==================  ==========================
+figure                                          ECO 1, on the base  ECO 2, on ECO 1     ECO 3, on ECO 2
+==============================================  ==================  ==================  ==========================
+cells added                                     275                 81                  0
+cells removed                                   6                   0                   0
+cells resized, moved                            0, 0                0, 0                0, 0
+cells rewired (at most 400)                                                             23 (20 of them spares)
+spares used, configuration and commit island    none                none                16 of 42, 4 of 42
+nets rerouted                                   396                 79                  34
+nets rerouted, sign-off ``frozen``              676                 160                 52
+placement, clock tree, pins                     unchanged           unchanged           unchanged, base layers too
+setup at SS, hold at FF                         +21.5 ps, +7.3 ps   +21.5 ps, +7.4 ps   +19.6 ps, +7.2 ps
+power on the workload at TT                     236.5 mW            236.5 mW            236.5 mW
+==============================================  ==================  ==================  ==========================
 
-The counts are those of ``make eco-disturbance`` in the release 1.2 run
-(*Release 1.2*); ECO 1's and ECO 2's equal release 1.1's.
+The counts of cells, spares and nets are those of ``make eco-disturbance``,
+and the row marked ``frozen``, the timing and the power are sign-off's, all
+from the release 1.2 run (*Release 1.2*). ECO 1's and ECO 2's equal release
+1.1's. For ECO 3 sign-off counts more nets than the disturbance check,
+because the router moved some neighbours' wires too (run record *ECO 3*).
 
-Firmware that masks RETIRED after a key update takes ECO 3. Masking RETIRED
+Firmware that uses RETIRED takes ECO 3. Masking RETIRED after a key update
 also hides replays of old key records until firmware retires the old slot,
-since such a record sets RETIRED and not REPLAY. Firmware that reads REPLAY
-for every reject of a record whose tag passed should stay on ECO 2, and
-firmware that uses neither flag runs on any revision.
+since such a record sets RETIRED and not REPLAY. Firmware that uses REPLAY
+alone, reading it for every reject of a record whose tag passed, should stay
+on ECO 2, and firmware written for the base's flags runs on any revision.
+
+Speed grade smse_1200
+---------------------
+
+The speed grade ``smse_1200`` is the function of ECO 3 with ``clk_core`` at
+833 ps (1.2 GHz). Its RTL is the base's with the three ECO patches and one of
+its own applied to a copy. That patch has Poly1305 multiply in six 22-bit
+slices, so a block takes 8 cycles in place of 7, which the lanes' 41-cycle
+block hides: throughput, ports and firmware see no difference. The grade is
+laid out afresh on the same die as the 1.1 GHz levels, with
+the same pins and pin order, the same 30 macros in the same places, and the
+same power grid and bumps. The layout runs the base's stages with the grade's
+own constraints and settings. ECO 3's logic is therefore ordinary
+synthesized logic here, and the spare islands are placed again and left
+unused. ``clk_dp`` stays at 1000 ps, and the scan chains keep their count and
+ports and are stitched by clock leaf as in the base.
+
+The port budgets outside the block are the same as for the 1.1 GHz levels
+(410, 365 and 500 ps, section Port budgets). They are the neighbours' own
+delays and do not shrink with our clock, so all of the shorter period comes
+out of the time inside the block.
+
+``make views-grade`` builds the grade's views into ``build/views/smse_1200``,
+in the formats of the other revisions. Its SDC and Liberty carry
+``clk_core`` at 833 ps.
+
+The grade is for a controller that runs ``clk_core`` at 1.2 GHz, with the
+firmware that uses RETIRED, as for ECO 3.
+
+The grade's layout signed off at 833 ps in the working build (run record
+*Speed grade smse_1200*, layout and sources of commit 70e8e5c). The figures
+that chip integration needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``smse_1200``
+     - ``smse_eco3`` (release 1.2)
+   * - ``clk_core`` period
+     - 833 ps
+     - 909 ps
+   * - worst setup at SS, worst hold at FF
+     - +7.96 ps, +6.64 ps
+     - +19.6 ps, +7.2 ps
+   * - port registers from the mean clock arrival, at most
+     - 28.8 ps
+     - 24.0 ps
+   * - ``clk_core`` latency at SS (the reference register)
+     - 265.2 ps
+     - 241.5 ps
+   * - power on the workload at TT, leakage
+     - 259.3 mW, 4.01 mW
+     - 236.5 mW, 4.02 mW
+   * - IR drop, VDD and VSS
+     - 2.10%, 1.48%
+     - 1.92%, 1.35%
+
+The grade's clock arrives about 24 ps later than ECO 3's, and its port
+paths keep least margin on the transport side: ``tr_out_tready`` to the
+transport output register has 8 ps at SS. A chip that budgets the
+transport handshake tighter than 410 ps outside, or that clocks the block
+later than its own tree allows for, should time it flat.
 
 Open items
 ----------
@@ -332,15 +413,15 @@ Open items
   from. Sibling clock-gate branches that differ by 25 to 31 ps at global route,
   and SRAM clocks that lead the registers by 12 ps at FF where the tree stage
   aims at 40, add the others (*Hold buffers of release 1.0*). These are later
-  area work.
+  area work. The hold repair keeps its margin of 8 ps, although the
+  global-route estimate is up to 8.7 ps optimistic where it decides repair,
+  because the repair's padding covers that today.
+* The scan link wire, flop to flop, is 47,182 um against 43,283 um in release
+  1.0, since a chain must walk up and back down a stripe about one leaf wide
+  (*Scan chains by clock leaf*). 21 links still jump a macro column.
 * ``test_mode`` drives a port buffer like every other input on the layouts
   of all four revisions. On the second routed layout it had met an
   inverter directly (*Second routed layout*).
-* ECO 3 used 20 of the 84 spare cells (16 of the configuration island's 42,
-  4 of the commit island's). The configuration island has no OR2 left, so a
-  further metal change there would build its ORs from NAND2 and inverters.
-  Sign-off counts no rewired cell, so ECO 3's bound of 400 changed cells is
-  held by ``make eco-disturbance``, which counts 23 (*ECO 3*).
 * ``make target-check`` reports a path skew of 174.7 ps on clk_core at SS,
   27 ps of uncertainty included, on a path from a register to a clock gate,
   which the tree reaches early, against 35.4 ps over all registers (*Release
@@ -352,3 +433,66 @@ Open items
   the chip can read hold a few picoseconds worse than the block alone, so the
   chip should time the block's port paths at FF with its own tree and not
   count on more than that margin.
+* The port paths of ``clk_core`` count from the one register that sign-off
+  picks nearest the mean clock arrival, and a change of hundredths of a
+  picosecond in that mean moved them by 4.3 ps at SS between ECO 2 and ECO 3
+  (section Port budgets). ECO 3's port paths still meet with +19.6 ps of setup
+  and +20.1 ps of hold at SS and +7.2 ps of hold at FF (*Release 1.2*), but a
+  later change may move them by as much again without touching them.
+* ECO 3 used 20 of the 84 spare cells (16 of the configuration island's 42,
+  4 of the commit island's), so a fourth change in metal would start from 26
+  and 38 free spares. The configuration island has no OR2 left, so a
+  further metal change there would build its ORs from NAND2 and inverters.
+* Sign-off's ``frozen`` check counts no rewired cell, so ECO 3's bound of 400
+  changed cells is held by ``make eco-disturbance``, which counts the cells
+  whose connections changed (23, *ECO 3*). The spare flops that hold RETIRED
+  and its mask bit keep their names (``spare_config_flop_0`` and ``_1``), and
+  both equivalence checks pair them with the RTL by function.
+* ECO 3's slowest new nets are the spare flops' outputs, with 287 and 280 ps
+  of slew against the limit of 320 ps at SS (four loads, 71 um each, *ECO 3*).
+* Sign-off's figure ``rtl_simulation_s`` for the bench's twelve runs reads
+  36.1, 40.2, 38.6 and 38.9 s on the base, ECO 1, ECO 2 and ECO 3 in the
+  release 1.2 run (42.5 s on ECO 3's working build, *Release 1.2*). That is
+  around the guideline of 40 s for all runs together, which sign-off does not
+  judge, and the mutants and gate runs repeat them. ECO 3's interrupt-timing
+  steps take a write-1-to-clear and a mask write to act after the same number
+  of cycles (open question 7 of the testbench notes in ECO 3's patch).
+* Three control mutants survive in the sign-off's draw, each with its reason
+  (*Top-level testbench*, section Mutants). The test controller's mutants that
+  act only while ``test_mode`` is 1 or on what a chain shifts out are caught by
+  the gate-level scan simulation, not at the ports.
+
+Release history
+---------------
+
+Releases are named by their commits, and each one stays buildable from its own
+commit. Every release has the same outline, pins, macros, clock tree and views
+format.
+
+=======  =======  =============================================================
+release  commit   what it changed
+=======  =======  =============================================================
+1.0      1ebbd10  the base, ECO 1 and ECO 2 on the frozen RTL (*Release 1.0*)
+1.1      a2e8e8a  scan chains by clock leaf and power recovery in the base's
+                  closure, on the same RTL (*Release 1.1*)
+1.2      e693f52  ECO 3 (*Release 1.2*)
+=======  =======  =============================================================
+
+Every release is built from the frozen RTL of commit b91fa6b, at the frozen
+outline of 280.260 x 210.870 um (*RTL freeze and outline*). The RTL was
+changed after the first freeze only for the secure test entry and exit
+(design review T-1, T-2 and S-3), and b91fa6b is the freeze that followed
+(run record *Secure test entry and exit after freeze*).
+
+Release 1.1's scan chains take whole clock leaves, and its base closure takes
+SLVT cells with wide slack back to LVT (*Scan chains by clock leaf*).
+
+Release 1.2 adds ECO 3 alone. The base, ECO 1 and ECO 2 are rebuilt from the
+same sources as in release 1.1 and give the same layouts. Their final DEFs
+have the SHA-256 of release 1.1's, and every figure of their reports equals
+release 1.1's, so the base's figures quoted here are release 1.1's too. The
+release run took 3 hours 57 minutes, one sign-off at a time, from a clean
+checkout into an empty build folder, and every one of the project's own
+checks and their bad cases passed (*Release 1.2*). An earlier attempt at
+release 1.2, at commit 270dbbe, was stopped when its ECO 1 level was killed
+for memory beside another run (run table, row ``release-1.2-attempt``).
