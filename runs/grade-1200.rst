@@ -305,8 +305,11 @@ data, 363 at SRAM inputs and 583 others (``final_hold_cells.rpt``), against
 Not done here
 -------------
 
-The sign-off of record ran without the release bars; release 1.3 applies
-them to all five levels. The paths through the SRAMs rest on their typical
+A second whole sign-off under the release bars (``--release``, 37 minutes,
+same layout and sources) gave every figure of the recorded run and
+``SIGNOFF PASS smse_1200: 29 passed``, with ``record`` among them. Release
+1.3, one ``make release`` of all five levels from a clean checkout, is still
+to be made. The paths through the SRAMs rest on their typical
 view and are estimates. The three control mutants that survive at every
 level survive here too, and the DRC deck ran on 128 of the die's 638
 windows.

@@ -55,3 +55,4 @@ grade-final,70e8e5c,place,35.99,0,,,,,,"grade patch (Poly1305 in six 22-bit slic
 grade-final,70e8e5c,grt,4.80,0,,0,,,,"after repair on global routes"
 grade-final,70e8e5c,route,5.33,0,8.97,0,0,108204,16705,"flow's timing; Poly1305 without SLVT; 5.19% SLVT; 3164 hold cells"
 grade-final,70e8e5c,signoff,7.96,0,6.64,0,0,108204,16705,"signoff run --record (41 min, 27 GB): SIGNOFF PASS smse_1200 (28 passed); 259.3 mW; IR 2.10/1.48 %; figures written to runs/signoff.csv"
+grade-final-release-bars,70e8e5c,signoff,7.96,0,6.64,0,0,108204,16705,"signoff run --release in the working build (37 min): SIGNOFF PASS smse_1200 (29 passed, record within tolerance); figures as the recorded run"

@@ -29,10 +29,11 @@ The revisions, their views and the earlier releases are described in the
 integration notes (sections *ECO revisions*, *Views* and *Release history*).
 
 The speed grade `smse_1200` (ECO 3's function at 833 ps) is signed off in the
-working build and is not part of a release yet: a whole sign-off with
-`--record` on the layout and sources of commit 70e8e5c gave
-`SIGNOFF PASS smse_1200: 28 passed` (run record *Speed grade smse_1200*).
-Release 1.3, one `make release` of all five levels under the release bars, is
+working build and is not part of a release yet. On the layout and sources of
+commit 70e8e5c, a whole sign-off with `--record` wrote its figures, and a
+second one under the release bars gave the same figures and
+`SIGNOFF PASS smse_1200: 29 passed` (run record *Speed grade smse_1200*).
+Release 1.3, one `make release` of all five levels from a clean checkout, is
 still to be made (integration notes, section *Speed grade smse_1200*).
 
 ## Targets, 1.1 GHz levels
@@ -97,7 +98,7 @@ sources of commit 70e8e5c, and the project's own checks on the same layout
 
 None of these is a sign-off miss of release 1.2 or of the grade.
 
-- Release 1.3 is not made yet; the grade's sign-off of record ran without the release bars (run record *Speed grade smse_1200*).
+- Release 1.3 is not made yet; the grade passed the release bars in the working build only (run record *Speed grade smse_1200*).
 - The grade's worst setup margin is 8.0 ps at SS, on `tr_out_tready` to the transport output register (integration notes, *Speed grade smse_1200*).
 
 - Paths through the SRAMs rest on a typical-only timing model and are estimates (integration notes, *Open items*).
