@@ -302,6 +302,17 @@ The hold cells count by what they pad: 348 on scan links, 1,870 on register
 data, 363 at SRAM inputs and 583 others (``final_hold_cells.rpt``), against
 355, 1,890, 365 and 741 in ECO 3.
 
+The released levels
+-------------------
+
+The grade changed scripts that every level runs: the settings (units held
+off SLVT, a speed grade's settings file), the three repair stages, the
+threshold swaps after routing and the stitch by clock leaf. None of this acts
+on the base, whose settings name no unit. Rebuilt at commit 70e8e5c, the
+base's stage DEFs (floorplan to final) and the final DEFs of ECO 1, ECO 2 and
+ECO 3 have release 1.2's SHA-256 (final 0f1b59c9, 83fb5db8, 477ca81b,
+0de5d181), so release 1.2's sign-offs of these four levels stand.
+
 Not done here
 -------------
 
