@@ -318,9 +318,11 @@ Not done here
 
 A second whole sign-off under the release bars (``--release``, 37 minutes,
 same layout and sources) gave every figure of the recorded run and
-``SIGNOFF PASS smse_1200: 29 passed``, with ``record`` among them. Release
-1.3, one ``make release`` of all five levels from a clean checkout, is still
-to be made. The paths through the SRAMs rest on their typical
+``SIGNOFF PASS smse_1200: 29 passed``, with ``record`` among them. The
+grade's final DEF has SHA-256 8ba91dae70a74727..., and CI's build from a
+clean clone of commit 66fb779, with an empty build folder, gave the same
+bytes. Release 1.3, one ``make release`` of all five levels from a clean
+checkout, is still to be made. The paths through the SRAMs rest on their typical
 view and are estimates. The three control mutants that survive at every
 level survive here too, and the DRC deck ran on 128 of the die's 638
 windows.
