@@ -83,6 +83,25 @@ proc worst_setup {} {
     get_property $path slack }]] 0]
 }
 
+proc clock_path_loads {inst} {
+  set names {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      lappend names [[$load getInst] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set iterm "NULL"
+    foreach input {CLK A} {
+      set iterm [[$driver getInst] findITerm $input]
+      if {$iterm ne "NULL"} { break }
+    }
+  }
+  return $names
+}
+
 proc recovery_misses {} {
   return [find_timing_paths -path_delay max -scenes slow -slack_max $::recovery_floor \
     -group_path_count 100000 -endpoint_path_count 1]
@@ -141,6 +160,21 @@ if {![info exists ::env(CLOSURE_DB)]} {
       }
       set late [lsort -unique $late]
     }
+    # A register's swap changes the load on its clock net, so a path may also be late
+    # through the arrival or slew of a clock: then every swapped register on the clock
+    # nets of the endpoint and of each register in its fan-in goes back.
+    if {![llength $late]} {
+      foreach path [recovery_misses] {
+        set endpoint [get_property $path endpoint]
+        foreach pin [concat [list $endpoint] [get_fanin -to $endpoint -flat -startpoints_only]] {
+          if {[$pin is_top_level_port]} { continue }
+          foreach name [clock_path_loads [sta::sta_to_db_inst [$pin instance]]] {
+            if {[dict exists $swapped $name]} { lappend late $name }
+          }
+        }
+      }
+      set late [lsort -unique $late]
+    }
     if {![llength $late]} { break }
     foreach name $late {
       [$block findInst $name] swapMaster [dict get $swapped $name]
@@ -154,6 +188,8 @@ if {![info exists ::env(CLOSURE_DB)]} {
       puts [format "recovery miss: %.2f ps at %s from %s" [get_property $path slack] \
         [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
     }
+    report_checks -path_delay max -scenes slow -to [get_property [lindex $misses 0] endpoint] \
+      -format full_clock_expanded -fields {slew cap}
     error "power recovery left setup under [format %.2f $recovery_floor] ps at [llength $misses] endpoints\
       after $pass passes, [dict size $swapped] cells still swapped"
   }
