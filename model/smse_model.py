@@ -1,13 +1,14 @@
 """Record-level reference model of the secured-message session engine.
 
 The model follows the interface document frame by frame. It has no lanes and
-no cycle timing: a received record is decided when its last packet arrives and
-a wrap request is answered at once, so records of one session are committed
-and released in arrival order by construction. The one place where timing is
-visible is a configuration write that must wait for a record in flight, which
-happens when the write arrives between the first and the last packet of a
-received message of its session. The write and the management frames behind
-it are then held until that message ends.
+keeps no clock of its own: a received record is decided when its last packet
+arrives and a wrap request is answered at once, so records of one session are
+committed and released in arrival order by construction. Time enters in two
+places. The caller passes the idle cycles between packets on tr_in, which
+decide the open-message timeout. A configuration write that arrives between the first
+and the last packet of a received message of its session must wait for that
+record, and the write and the management frames behind it are held until that
+message ends.
 """
 
 from dataclasses import dataclass, field
@@ -420,6 +421,7 @@ class Engine:
         self.counters = {name: 0 for name in COUNTERS.values()}
         self.open = None
         self.held = []
+        self.gap = 0
 
     # reset and test mode
 
@@ -478,9 +480,15 @@ class Engine:
     # transport input
 
     def transport_in(self, packet):
-        """One packet from tr_in: a 4-byte transport header and its payload."""
+        """One packet from tr_in: a 4-byte transport header and its payload. A pause inside a
+        packet is not timed, so the gap starts again after every packet."""
         if not self.running:
             return Result(taken=False)
+        result = self._transport_packet(packet)
+        self.gap = 0
+        return result
+
+    def _transport_packet(self, packet):
         result = Result()
         packet = bytes(packet)
         header = parse_packet_header(packet + bytes(4))
@@ -522,13 +530,30 @@ class Engine:
             self._release_held(result)
         return result
 
-    def transport_timeout(self):
-        """TIMEOUT cycles have passed on tr_in with no packet."""
+    def transport_idle(self, cycles=1):
+        """Cycles on tr_in after a packet's last beat in which tr_in_tready is high and no beat is
+        taken. Cycles with tr_in_tready low are not passed in. An open message is dropped once
+        more than TIMEOUT of them have passed since its last packet."""
+        if not self.running:
+            return Result(taken=False)
+        self.gap += cycles
         result = Result()
-        if self.open is not None:
+        self._check_gap(result)
+        return self._release_held(result)
+
+    def transport_timeout(self):
+        """Enough idle cycles on tr_in for the open message to time out."""
+        return self.transport_idle(max(self.timeout_limit + 1 - self.gap, 0))
+
+    @property
+    def timeout_limit(self):
+        """TIMEOUT, where 0 acts as 1."""
+        return max(self.timeout, 1)
+
+    def _check_gap(self, result):
+        if self.open is not None and self.gap > self.timeout_limit:
             self._drop_open()
             self._flag(result, "TIMEOUT")
-        return self._release_held(result)
 
     def _drop_open(self):
         message = self.open
@@ -721,6 +746,11 @@ class Engine:
         status = self._write_object(descriptor, data)
         result.mg_out.append(build_descriptor(OP_WRITE_DONE, descriptor.session, 0, status, 0,
                                               descriptor.object, descriptor.selector))
+        # A TIMEOUT write applies at once, also to the gap that has already passed. The frames
+        # held behind a write need no release here: a write taken at once finds none held, and
+        # one taken from the held list leaves the rest to that loop.
+        if status == STATUS_OK and descriptor.object == OBJ_REGISTER and descriptor.session == REG_TIMEOUT:
+            self._check_gap(result)
 
     def _write_object(self, descriptor, data):
         session = self.sessions[descriptor.session]

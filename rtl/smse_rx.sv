@@ -47,21 +47,56 @@ module smse_rx (
   output logic         event_dropped
 );
 
+  // Gap between packets at the port. It counts the cycles with tr_in_tready
+  // high since the last beat of a packet was taken, up to one more than any
+  // TIMEOUT, and a first beat takes with it whether the gap before it was
+  // longer than TIMEOUT (0 acts as 1). A gap stays late once it has passed
+  // TIMEOUT, so that raising TIMEOUT later does not save the message.
+  logic        port_take;
+  logic        between;
+  logic [16:0] gap_cycles;
+  logic        gap_passed;
+  logic [15:0] timeout_limit;
+  logic        gap_over;
+
+  assign port_take = tr_in_tvalid && tr_in_tready;
+  assign timeout_limit = (timeout_cycles == 16'd0) ? 16'd1 : timeout_cycles;
+  assign gap_over = gap_passed || (between && (gap_cycles > {1'b0, timeout_limit}));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      between <= 1'b1;
+      gap_cycles <= 17'd0;
+      gap_passed <= 1'b0;
+    end else if (port_take) begin
+      between <= tr_in_tlast;
+      gap_cycles <= 17'd0;
+      gap_passed <= 1'b0;
+    end else begin
+      if (between && tr_in_tready && !gap_cycles[16]) begin
+        gap_cycles <= gap_cycles + 17'd1;
+      end
+      if (gap_over) begin
+        gap_passed <= 1'b1;
+      end
+    end
+  end
+
   // input slice
   logic         slice_ready;
   logic         head_valid;
   logic         head_ready;
-  logic [144:0] head;
+  logic [145:0] head;
 
   smse_rx_slice #(
-    .WIDTH (145)
+    .WIDTH (146)
   ) u_slice (
     .clk       (clk),
     .rst       (rst),
     .hold      (busy),
     .in_valid  (tr_in_tvalid),
     .in_ready  (slice_ready),
-    .in_data   ({tr_in_tlast, tr_in_tkeep, tr_in_tdata}),
+    .in_data   ({gap_over, tr_in_tlast, tr_in_tkeep, tr_in_tdata}),
     .out_valid (head_valid),
     .out_ready (head_ready),
     .out_data  (head)
@@ -72,7 +107,7 @@ module smse_rx (
   // Its byte count is taken on the way in, so the checks start from it.
   logic         beat_valid;
   logic         beat_ready;
-  logic [144:0] beat;
+  logic [145:0] beat;
   logic [4:0]   beat_keep_count;
   logic [4:0]   head_keep_count;
 
@@ -126,7 +161,8 @@ module smse_rx (
     .beat_keep      (beat[143:128]),
     .beat_last      (beat[144]),
     .beat_keep_count (beat_keep_count),
-    .timeout_cycles (timeout_cycles),
+    .beat_late      (beat[145]),
+    .gap_late       (gap_over && !head_valid),
     .word_valid     (packet_word_valid),
     .word_data      (packet_word_data),
     .word_pop       (packet_word_pop),

@@ -16,7 +16,11 @@ module smse_rx_packet (
   input  logic         beat_last,
   input  logic [4:0]   beat_keep_count,
 
-  input  logic [15:0]  timeout_cycles,
+  // The gap before a packet is timed at tr_in: a first beat carries whether
+  // it came late, and gap_late says that the port has waited too long with
+  // nothing on its way here.
+  input  logic         beat_late,
+  input  logic         gap_late,
 
   // committed payload words
   output logic         word_valid,
@@ -70,7 +74,6 @@ module smse_rx_packet (
   // message state
   logic        open;
   logic [1:0]  expected_seq;
-  logic [15:0] idle_cycles;
 
   // word FIFO, four entries, with a commit pointer
   logic [127:0] fifo_data [4];
@@ -122,7 +125,13 @@ module smse_rx_packet (
   logic write_word;
   logic [127:0] write_data;
 
-  assign beat_ready = !flushing && !(write_beat_word && fifo_full) && !(beat_last && !flush_needed && desc_valid);
+  // A late first beat waits while it drops the open message, so that it is
+  // then judged with no message open.
+  logic hold_late;
+
+  assign hold_late = first_beat && beat_late && open;
+  assign beat_ready = !flushing && !(write_beat_word && fifo_full) && !(beat_last && !flush_needed && desc_valid) &&
+                      !hold_late;
   assign beat_take = beat_valid && beat_ready;
   assign end_at_beat = beat_take && beat_last && !flush_needed;
   assign packet_end = end_at_beat || (flushing && !fifo_full && !desc_valid);
@@ -162,22 +171,12 @@ module smse_rx_packet (
     end
   end
 
-  // timeout between packets
-  logic idle;
+  // timeout between packets: the open message is dropped once its last
+  // packet is done here, in order, whatever delayed that packet behind the
+  // port
   logic timeout_fire;
 
-  assign idle = open && first_beat && !flushing && !beat_valid;
-  assign timeout_fire = idle && (idle_cycles >= timeout_cycles) && !desc_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst || !idle) begin
-      idle_cycles <= 16'd0;
-    end else if (timeout_fire) begin
-      idle_cycles <= 16'd0;
-    end else if (idle_cycles < timeout_cycles) begin
-      idle_cycles <= idle_cycles + 16'd1;
-    end
-  end
+  assign timeout_fire = open && first_beat && !flushing && (beat_valid ? beat_late : gap_late) && !desc_valid;
 
   // packet progress
   always_ff @(posedge clk) begin

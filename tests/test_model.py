@@ -278,6 +278,45 @@ def test_timeout_drops_open_message():
     assert engine.transport_timeout().events == []
 
 
+@pytest.mark.parametrize("timeout, gap, dropped", [(300, 300, False), (300, 301, True), (0, 1, False),
+                                                   (0, 2, True), (1, 1, False), (1, 2, True)])
+def test_timeout_bound(timeout, gap, dropped):
+    engine = configured_engine()
+    engine.management_in(m.register_write(m.REG_TIMEOUT, timeout))
+    first, second = packets_of(record(1, plaintext=bytes(80)))
+    engine.transport_in(first)
+    assert ("TIMEOUT" in engine.transport_idle(gap).events) == dropped
+    result = engine.transport_in(second)
+    assert unwrapped_sequences(result) == ([] if dropped else [1])
+    assert ("FRAMING" in result.events) == dropped
+    assert engine.counters["DROPPED_MESSAGES"] == int(dropped)
+    assert engine.counters["RECORDS_UNWRAPPED"] == int(not dropped)
+
+
+def test_timeout_gap_starts_at_each_packet():
+    engine = configured_engine()
+    engine.management_in(m.register_write(m.REG_TIMEOUT, 300))
+    engine.transport_idle(5000)
+    result = m.Result()
+    for packet in packets_of(record(1, plaintext=bytes(150))):
+        result.extend(engine.transport_in(packet))
+        result.extend(engine.transport_idle(300))
+    assert unwrapped_sequences(result) == [1]
+    assert "TIMEOUT" not in result.events
+
+
+def test_timeout_write_applies_at_once():
+    engine = configured_engine()
+    first, second = packets_of(record(1, plaintext=bytes(80)))
+    engine.transport_in(first)
+    assert engine.transport_idle(200).events == []
+    result = engine.management_in(m.register_write(m.REG_TIMEOUT, 100))
+    assert m.parse_descriptor(result.mg_out[0]).status == m.STATUS_OK
+    assert result.events == ["TIMEOUT"]
+    assert engine.counters["DROPPED_MESSAGES"] == 1
+    assert "FRAMING" in engine.transport_in(second).events
+
+
 def test_length_mismatch():
     engine = configured_engine()
     message = record(1, plaintext=bytes(40))
