@@ -86,7 +86,7 @@ Transport packets
 
 On ``tr_in`` and ``tr_out`` a record travels as one MCTP message, framed as in
 the MCTP Base Specification (DSP0236). Each AXI frame is one packet: a 4-byte
-transport header and 1 to 64 bytes of payload, so 2 to 5 beats.
+transport header and 1 to 64 bytes of payload, so 1 to 5 beats.
 
 =====  ======================================================================
 byte   transport header field
@@ -128,8 +128,12 @@ The engine checks each packet in order, with one message open at a time:
   set.
 * A packet whose sequence is not the previous one plus 1 (modulo 4) drops the
   open message, is discarded, and sets FRAMING.
-* An open message that gets no new packet for TIMEOUT cycles (a register,
-  reset value 4,096) is dropped, and TIMEOUT is set.
+* An open message is dropped, and TIMEOUT is set, when more than TIMEOUT
+  cycles (a register, reset value 4,096, where 0 acts as 1) pass between the
+  transfer on ``tr_in`` of its last packet's last beat and the first beat of
+  its next packet, not counting cycles in which ``tr_in_tready`` is 0. A pause
+  inside a packet is not timed. A TIMEOUT write applies at once, also to the
+  open message. The packet after the gap then finds no message open.
 
 SOM may come with any packet sequence number. A broken packet while no
 message is open sets FRAMING and counts nothing.
@@ -139,13 +143,14 @@ bit and message tag of a message are taken from its first packet.
 
 The record header is checked when its 16 bytes have arrived. A record type
 other than 0x06 or a payload length over 992 discards the message and sets
-HEADER. A record whose receive key slot (its session and generation) is not
-valid is discarded, and SESSION is set. Otherwise the record is assigned to a
-lane. A message discarded at its header stays open for the packet rules until
-its EOM, is not checked for LENGTH and does not count in DROPPED_MESSAGES. A
-message whose total length, at EOM, differs from 32 plus the header's payload
-length is dropped, and LENGTH is set. A one-packet message shorter than a
-header ends with LENGTH.
+HEADER. A message discarded for its type or length is not checked for its
+slot, so it never sets SESSION. A record whose receive key slot (its session
+and generation) is not valid is discarded, and SESSION is set. Otherwise the
+record is assigned to a lane. A message discarded at its header stays open
+for the packet rules until its EOM, is not checked for LENGTH and does not
+count in DROPPED_MESSAGES. A message whose total length, at EOM, differs from
+32 plus the header's payload length is dropped, and LENGTH is set. A
+one-packet message shorter than a header is dropped with LENGTH.
 
 A dropped message ends as a failed record: its buffer space is freed, no
 plaintext leaves whatever the lane computes for its tag, and the replay window
@@ -232,10 +237,15 @@ A configuration write carries its data after the descriptor: 32 bytes for a
 key, 16 bytes for anything else (the value in the low bytes, the rest 0). A
 write of the wrong data length is not done and gets status 3. A 0x82 frame
 with the request's session, object and selector and a status answers every
-write. A read gets a 0x83 frame with 16 bytes of data. Status 4 is checked
-before status 3. Only a value's own bytes are taken (bits 7 to 0 of IRQ_MASK,
-bits 15 to 0 of TIMEOUT), and only selector bits 0 and 1, for keys and salts.
-A configuration read waits only for the frames ahead of it on ``mg_in``.
+write. A read gets a 0x83 frame with the request's session, object and
+selector, a status and 16 bytes of data. The data holds the value in its low
+bytes and zeros above it, and is all zeros with status 4. A read with a length
+other than 0 carries that many bytes like any frame, is answered as a read,
+and its data is ignored. Status 4 is checked before status 3. Only a value's
+own bytes are taken (bits 7 to 0 of IRQ_MASK, bits 15 to 0 of TIMEOUT). Keys
+and salts use selector bits 0 and 1 alone, and the other objects ignore the
+selector. A configuration read waits only for the frames ahead of it on
+``mg_in``.
 
 =======  =========  ==========  =====  ====================================================
 object   name       selector    bytes  meaning
@@ -257,15 +267,18 @@ The selector has the direction in bit 0 (0 receive, 1 transmit) and the
 generation in bit 1. An unknown object, a write to a read-only register or an
 unknown register index gets status 4 and changes nothing.
 
-Requests on ``mg_in`` are handled in order, and their responses leave in the
-same order. A write to an object of session s waits until no record of
-session s in the object's direction is in flight (both directions for the
-state word). While it waits, new records of that session and direction are
-held at their header (received) or request (wrap), and ``mg_in`` takes no new
-frame. A record is in flight from its header check, or its wrap request, until
-its verdict: committed or discarded (received), or released to the packetizer
-(wrapped). So a record always runs under the key, salt and window that it was
-checked against, and a retire never races a queued record.
+Requests on ``mg_in`` are handled in order. Configuration responses leave in
+the order of their requests, and refusals in the order of theirs, but a
+refusal may leave before the response to a configuration request ahead of it.
+A write to an object of session s waits until no record of session s in the
+object's direction is in flight (both directions for the state word). While
+it waits, new records of that session and direction are held at their header
+(received) or request (wrap), and ``mg_in`` handles no new frame and takes at
+most three more beats after the write's last beat. A record is in flight from
+its header check, or its wrap request, until its verdict: committed or
+discarded (received), or released to the packetizer (wrapped). So a record
+always runs under the key, salt and window that it was checked against, and a
+retire never races a queued record.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -289,6 +302,21 @@ IRQ_STATUS bits: 0 FRAMING, 1 HEADER, 2 SESSION, 3 TAG, 4 TIMEOUT, 5 LENGTH,
 clears it. A flag set in the same cycle as its clear stays set. ``mg_irq`` is
 1 when any flag is set with its mask bit, one cycle after the flag or mask
 changes.
+
+Counts and flags follow the engine's order of events. A packet or header
+event of ``tr_in`` (FRAMING, TIMEOUT, HEADER, SESSION, LENGTH,
+DROPPED_MESSAGES) is in place before the verdict of any record that arrives
+after it. A verdict (TAG, TAG_FAILURES, REPLAY_REJECTS and RECORDS_UNWRAPPED,
+and REPLAY and RETIRED in the revisions that have them) is in place before the
+verdict of the next record of its session and, for an accepted record, before
+its 0x81 frame starts to leave. An ``mg_in`` event (DESCRIPTOR, WRAP_REFUSED)
+is in place before the response to any later request, and WRAP_REFUSED also
+before its own 0x84 frame starts to leave. RECORDS_WRAPPED counts a record
+before its first beat leaves ``tr_out``. For example, once a record's 0x81
+frame has left, a read of IRQ_STATUS shows FRAMING if any packet ahead of that
+record on ``tr_in`` was broken. The engine has no bound in cycles from a
+transfer at a port to the count or flag that it causes, since every stage
+between them can wait behind back-pressure.
 
 Replay window
 -------------
@@ -341,8 +369,11 @@ read of a key                                  returns 16 zero bytes, status 0
 transmit number at 2^64 - 1                    request refused with status 2
 ``tr_out_tready`` held low                     wraps stop once 16 are in flight or a lane's
                                                wrap ring is full; unwrapping goes on
-``mg_out_tready`` held low                     unwraps and configuration responses stop;
-                                               wrapping goes on
+``mg_out_tready`` held low                     unwraps and responses stop. Wraps go on until a
+                                               configuration request or refused wrap waits for
+                                               room for its response, or a configuration write
+                                               waits for received records of its session, and
+                                               ``mg_in`` then handles no frame behind it
 ``tr_in`` packets broken mid-message           message dropped as a failed record; later
                                                traffic is unaffected
 a record type, length or slot error            message discarded at its header
