@@ -32,7 +32,10 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# swaps; the units that stay off SLVT take none
+# Swaps; the units that stay off SLVT take none, and neither do the registers.
+# A faster register breaks hold on the short scan link to the next flop, and
+# the repair would mend that with a buffer that the final stage, which only
+# replays swaps, cannot place.
 set held {}
 foreach pattern $slvt_free_units {
   foreach inst [unit_cells $pattern] {
@@ -40,6 +43,12 @@ foreach pattern $slvt_free_units {
       $inst setDoNotTouch 1
       lappend held $inst
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(S?DF|DH|DL|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves \

@@ -390,7 +390,7 @@ set hold_margin 8.0
 set setup_margin 5.0
 
 # setup slack that the threshold swaps on the routed layout aim for
-set closure_setup_margin 5.0
+set closure_setup_margin 15.0
 
 # slow and fast corners in one session, for the stages from the clock tree on
 proc read_corner_libraries {} {
