@@ -153,10 +153,11 @@ Second review
      - An unfinished transport message blocks its lane, and a reply queued
        behind it never leaves.
      - high
-     - An open message is dropped after TIMEOUT cycles without a packet, and
-       no record is dispatched to a lane whose newest record is still
-       arriving.
-     - Bench run ``ordering`` (first packet only, then wraps).
+     - An open message is dropped once more than TIMEOUT cycles with
+       ``tr_in_tready`` high pass at the port after its last packet, and no
+       record is dispatched to a lane whose newest record is still arriving.
+     - Bench run ``ordering`` (first packet only, then wraps, and a message
+       paused while the packet ahead waits for a lane).
    * - R2-4
      - Steady received traffic keeps the in-flight table naming a slot, so a
        retire waits for ever and blocks ``mg_in``.
