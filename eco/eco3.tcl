@@ -44,6 +44,44 @@ proc gate_behind {net} {
   }
 }
 
+# the cell behind a net past buffers and inverters, and how many inverters
+# stand between, since repair may have split a net with a pair of them
+proc source_through_inverters {net} {
+  set inversions 0
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} { error "[$net getName] has no driving cell" }
+    set master [master_of $driver]
+    if {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[string match INV* $master]} {
+      incr inversions
+    } else {
+      return [list [$driver getInst] $inversions]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# the cell that drives a net, past buffers and pairs of inverters
+proc driver_cell {net} {
+  while 1 {
+    set inst [[driver_of $net] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [pin_net $inst A]
+      continue
+    }
+    if {[string match INV* $master]} {
+      set before [driver_of [pin_net $inst A]]
+      if {$before ne "" && [string match INV* [master_of $before]]} {
+        set net [pin_net [$before getInst] A]
+        continue
+      }
+    }
+    return $inst
+  }
+}
+
 proc expect {inst pattern what} {
   set master [[$inst getMaster] getName]
   if {![string match $pattern $master]} {
@@ -134,24 +172,43 @@ set context u_control.u_context
 set flag_eight [register $registers.flags\[8\]]
 set mask_eight [register $registers.mask\[8\]]
 
-# flags[8] takes nrst & (reject | flag & (clear_n | ~data)), its reject through
-# an inverter from the complement of the verdict that REPLAY_REJECTS counts
-set flag_gate [expect [gate_behind [pin_net $flag_eight D]] OA331x1* "flags\[8\] data"]
-set reject_inverter [expect [[driver_of [pin_net $flag_gate A1]] getInst] INVx* "flags\[8\] set"]
-set reject_inverted [pin_net $reject_inverter A]
-expect [[driver_of $reject_inverted] getInst] OR5x* "commit verdict"
-set clear_inverted [pin_net $flag_gate B2]
-expect [[driver_of $clear_inverted] getInst] NAND2x* "IRQ_STATUS write"
+# flags[8] takes nrst & (reject | flag & (clear_n | ~data)), with the complement
+# of the verdict that REPLAY_REJECTS counts coming from an OR5. ECO 2 copied
+# the logic of flags[0], which synthesis builds in one of two shapes: an OA331
+# whose set term passes an inverter, or the inverse of an AO331 that takes the
+# complement of the reject on A1 and B1 and the IRQ_STATUS write on B3. The
+# pins that read the reject's complement are those that the retired term takes
+# over.
+set flag_gate [gate_behind [pin_net $flag_eight D]]
+if {[string match OA331x1* [[$flag_gate getMaster] getName]]} {
+  set reject_inverter [expect [[driver_of [pin_net $flag_gate A1]] getInst] INVx* "flags\[8\] set"]
+  set reject_pins [list [$reject_inverter findITerm A]]
+  set clear_inverted [pin_net $flag_gate B2]
+  expect [[driver_of $clear_inverted] getInst] NAND2x* "IRQ_STATUS write"
+} else {
+  expect $flag_gate INVx* "flags\[8\] data"
+  set flag_gate [expect [[driver_of [pin_net $flag_gate A]] getInst] AO331x1* "flags\[8\] data"]
+  if {[pin_net $flag_gate A1] ne [pin_net $flag_gate B1]} { error "flags\[8\] does not take the reject on A1 and B1" }
+  foreach pin {A2 A3} {
+    if {[pin_net $flag_gate $pin] ne [pin_net $flag_eight QN]} { error "flags\[8\] does not hold through $pin" }
+  }
+  set reject_pins [list [$flag_gate findITerm A1] [$flag_gate findITerm B1]]
+  set clear_inverter [expect [[driver_of [pin_net $flag_gate B3]] getInst] INVx* "IRQ_STATUS write"]
+  set clear_inverted [pin_net $clear_inverter A]
+}
+set reject_inverted [[lindex $reject_pins 0] getNet]
+expect [driver_cell $reject_inverted] OR5x* "commit verdict"
 
 # ECO 1's check of a retired generation ahead of check_ok
-set retire_check [expect [[driver_of [pin_net [expect [gate_behind [pin_net [register $context.check_ok] D]] AND2x* \
-  "check_ok data"] B]] getInst] OR5x* "retired generation check"]
+set retire_check [expect [driver_cell [pin_net [expect [gate_behind [pin_net [register $context.check_ok] D]] AND2x* \
+  "check_ok data"] B]] OR5x* "retired generation check"]
 set not_retired [pin_net $retire_check D]
 set same_generation [pin_net $retire_check E]
-if {[[gate_behind $not_retired] getName] ne [[register $context.state_q\[5\]] getName]} {
+lassign [source_through_inverters $not_retired] source inversions
+if {[$source getName] ne [[register $context.state_q\[5\]] getName] || $inversions % 2} {
   error "the retired check's input D is not state_q\[5\]"
 }
-expect [[driver_of $same_generation] getInst] XOR2x* "same generation"
+expect [driver_cell $same_generation] XOR2x* "same generation"
 
 # IRQ_MASK: (write | reset) & nrst & data | mask & ~(write | reset)
 set mask_gate [expect [gate_behind [pin_net $mask_eight D]] AO32x* "mask\[8\] data"]
@@ -161,18 +218,23 @@ set mask_write [pin_net $mask_gate A1]
 set irq_gate [expect [gate_behind [pin_net [register $registers.mg_irq] D]] AO21x* "mg_irq data"]
 set not_reset [pin_net $irq_gate A1]
 set irq_eight [pin_net $irq_gate A2]
-set pair_gate [expect [[driver_of $irq_eight] getInst] NOR2x* "flags\[8\] and mask\[8\]"]
+set pair_gate [expect [driver_cell $irq_eight] NOR2x* "flags\[8\] and mask\[8\]"]
 
-# configuration read of bit 8: an AND5 of the bit and the decode terms, ahead of
-# an OR2 at the response register
+# configuration read of bit 8: an AND4 or AND5 of the bit and the decode terms,
+# ahead of an OR2 at the response register. ECO 2 builds an AND4 of three terms
+# and the bit, which the repair of its layout may join into an AND5.
 set read_or [expect [gate_behind [pin_net [register u_control.u_config.rsp_data\[8\]] D]] OR2x* "rsp_data\[8\] data"]
-set read_and [expect [[driver_of [pin_net $read_or B]] getInst] AND5x* "bit 8 read"]
+set read_and [driver_cell [pin_net $read_or B]]
+if {![regexp {^AND[45]x} [[$read_and getMaster] getName]]} {
+  error "bit 8 read: expected AND4x* or AND5x* at [$read_and getName], found [[$read_and getMaster] getName]"
+}
 set decode {}
-foreach pin {A B C D E} {
-  set net [pin_net $read_and $pin]
-  set driver [[driver_of $net] getInst]
+foreach iterm [$read_and getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+  set net [$iterm getNet]
+  set driver [driver_cell $net]
   if {[string match AND2x* [[$driver getMaster] getName]]} {
-    set select_gate [[driver_of [pin_net $driver B]] getInst]
+    set select_gate [driver_cell [pin_net $driver B]]
     if {[string match AO22x* [[$select_gate getMaster] getName]]} {
       set index_below_two [pin_net $driver A]
       set bit_select $select_gate
@@ -181,9 +243,12 @@ foreach pin {A B C D E} {
   }
   lappend decode $net
 }
-if {[llength $decode] != 4 || ![info exists bit_select]} { error "the bit 8 read does not have its expected shape" }
+if {[llength $decode] ni {3 4} || ![info exists bit_select]} { error "the bit 8 read does not have its expected shape" }
+# three decode terms take the last NAND2 with both inputs on the third
+if {[llength $decode] == 3} { lappend decode [lindex $decode 2] }
 # the select term beside flags[8] is true for IRQ_STATUS, the other for IRQ_MASK
-if {[pin_net [[driver_of [pin_net $bit_select A2]] getInst] A] ne [pin_net $flag_eight QN]} {
+lassign [source_through_inverters [pin_net $bit_select A2]] source inversions
+if {[$source getName] ne [$flag_eight getName] || $inversions % 2 == 0} {
   error "the bit 8 select does not take flags\[8\] on A2"
 }
 set select_flags [pin_net $bit_select A1]
@@ -242,7 +307,9 @@ set live_generation [spare_gate config INVx1 $island_x $island_y A $old_generati
 
 # REPLAY is set by a reject of a generation that is not retired
 set replay_inverted [spare_gate config OR2x2 $island_x $island_y A $reject_inverted B $old_generation]
-connect [$reject_inverter findITerm A] $replay_inverted
+foreach iterm $reject_pins {
+  connect $iterm $replay_inverted
+}
 
 # ---------------------------------------------------------------- flags[9] and mask[9]
 
@@ -300,10 +367,22 @@ set bit_nine [spare_gate commit OAI22x1 $commit_x $commit_y \
 set read_bit_inverted [spare_gate commit NAND2x1 $commit_x $commit_y \
   A $decode_all B [spare_gate commit AND2x2 $commit_x $commit_y A $index_below_two B $bit_nine]]
 
-# The read data's long wire from the read decode to rsp_data[9] passes the
-# commit island, so the bit joins it there. An OR at the flop's data pin
-# took the data 90 um round the island and missed setup at SS by 49 ps.
-connect [$read_mux findITerm A1] [spare_gate commit AND2x2 $commit_x $commit_y \
+# The bit joins the read data on its wire from the read decode to rsp_data[9]'s
+# multiplexer, in the island that lengthens that wire least, since the join is
+# on a path of the read data that has little slack. An OR at the flop's data
+# pin once took the data 90 um round an island and missed setup at SS by 49 ps.
+lassign [location [[driver_of $read_data_inverted] getInst]] data_x data_y
+set join_island ""
+foreach island {commit config} {
+  lassign [island_point_towards $island $mux_x $mux_y] x y
+  set detour [expr {abs($x - $data_x) + abs($y - $data_y) + abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$join_island eq "" || $detour < $join_detour} {
+    lassign [list $island $x $y $detour] join_island join_x join_y join_detour
+  }
+}
+puts [format "read data joined in the %s island at (%.3f, %.3f), a way of %.1f um from (%.3f, %.3f) to the multiplexer" \
+  $join_island $join_x $join_y $join_detour $data_x $data_y]
+connect [$read_mux findITerm A1] [spare_gate $join_island AND2x2 $join_x $join_y \
   A $read_data_inverted B $read_bit_inverted]
 
 # ---------------------------------------------------------------- the change is in metal alone
