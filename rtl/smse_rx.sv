@@ -51,7 +51,10 @@ module smse_rx (
   // high since the last beat of a packet was taken, up to one more than any
   // TIMEOUT, and a first beat takes with it whether the gap before it was
   // longer than TIMEOUT (0 acts as 1). A gap stays late once it has passed
-  // TIMEOUT, so that raising TIMEOUT later does not save the message.
+  // TIMEOUT, so that raising TIMEOUT later does not save the message. The
+  // count follows the slice's own ready, since the port's ready also carries
+  // the asynchronous reset, whose cycles rst clears anyway.
+  logic        slice_ready;
   logic        port_take;
   logic        between;
   logic [16:0] gap_cycles;
@@ -59,7 +62,7 @@ module smse_rx (
   logic [15:0] timeout_limit;
   logic        gap_over;
 
-  assign port_take = tr_in_tvalid && tr_in_tready;
+  assign port_take = tr_in_tvalid && slice_ready;
   assign timeout_limit = (timeout_cycles == 16'd0) ? 16'd1 : timeout_cycles;
   assign gap_over = gap_passed || (between && (gap_cycles > {1'b0, timeout_limit}));
 
@@ -73,7 +76,7 @@ module smse_rx (
       gap_cycles <= 17'd0;
       gap_passed <= 1'b0;
     end else begin
-      if (between && tr_in_tready && !gap_cycles[16]) begin
+      if (between && slice_ready && !gap_cycles[16]) begin
         gap_cycles <= gap_cycles + 17'd1;
       end
       if (gap_over) begin
@@ -83,7 +86,6 @@ module smse_rx (
   end
 
   // input slice
-  logic         slice_ready;
   logic         head_valid;
   logic         head_ready;
   logic [145:0] head;
