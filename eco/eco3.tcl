@@ -173,7 +173,8 @@ set flag_eight [register $registers.flags\[8\]]
 set mask_eight [register $registers.mask\[8\]]
 
 # flags[8] takes nrst & (reject | flag & (clear_n | ~data)), with the complement
-# of the verdict that REPLAY_REJECTS counts coming from an OR5. ECO 2 copied
+# of the verdict that REPLAY_REJECTS counts coming from an OR5, and clear_n
+# from a NAND2 or an OR2 of the complements. ECO 2 copied
 # the logic of flags[0], which synthesis builds in one of two shapes: an OA331
 # whose set term passes an inverter, or the inverse of an AO331 that takes the
 # complement of the reject on A1 and B1 and the IRQ_STATUS write on B3. The
@@ -184,7 +185,10 @@ if {[string match OA331x1* [[$flag_gate getMaster] getName]]} {
   set reject_inverter [expect [[driver_of [pin_net $flag_gate A1]] getInst] INVx* "flags\[8\] set"]
   set reject_pins [list [$reject_inverter findITerm A]]
   set clear_inverted [pin_net $flag_gate B2]
-  expect [[driver_of $clear_inverted] getInst] NAND2x* "IRQ_STATUS write"
+  set clear_gate [driver_cell $clear_inverted]
+  if {![regexp {^(NAND2|OR2)x} [[$clear_gate getMaster] getName]]} {
+    error "IRQ_STATUS write: expected NAND2x* or OR2x* at [$clear_gate getName], found [[$clear_gate getMaster] getName]"
+  }
 } else {
   expect $flag_gate INVx* "flags\[8\] data"
   set flag_gate [expect [[driver_of [pin_net $flag_gate A]] getInst] AO331x1* "flags\[8\] data"]
