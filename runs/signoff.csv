@@ -3,7 +3,7 @@ smse,bench_block_cycles,41
 smse,cell_area_um2,17253.6
 smse,core_area_um2,58042.3
 smse,die_area_um2,59098.4
-smse,excepted_endpoints,2572
+smse,excepted_endpoints,2574
 smse,exceptions,12
 smse,hold_slack_ns,0.007334
 smse,max_delays_ns,11.909
@@ -28,20 +28,20 @@ smse_1200,synth_cells,89862
 smse_1200,timed_endpoints,111807
 smse_1200,wire_length_um,1.29265e+06
 smse_eco1,bench_block_cycles,41
-smse_eco1,cell_area_um2,17287.5
+smse_eco1,cell_area_um2,17462.7
 smse_eco1,core_area_um2,58042.3
 smse_eco1,die_area_um2,59098.4
-smse_eco1,eco_cells_added_or_moved,275
-smse_eco1,excepted_endpoints,2572
+smse_eco1,eco_cells_added_or_moved,278
+smse_eco1,excepted_endpoints,2574
 smse_eco1,exceptions,12
-smse_eco1,hold_slack_ns,0.007315
+smse_eco1,hold_slack_ns,0.00713
 smse_eco1,max_delays_ns,11.909
 smse_eco1,period_ns,0.909
-smse_eco1,power_mw,236.485
-smse_eco1,setup_slack_ns,0.02148
-smse_eco1,synth_cells,96192
-smse_eco1,timed_endpoints,112573
-smse_eco1,wire_length_um,1.30583e+06
+smse_eco1,power_mw,237.566
+smse_eco1,setup_slack_ns,0.023389
+smse_eco1,synth_cells,94954
+smse_eco1,timed_endpoints,112634
+smse_eco1,wire_length_um,1.32997e+06
 smse_eco2,bench_block_cycles,41
 smse_eco2,cell_area_um2,17293.8
 smse_eco2,core_area_um2,58042.3
