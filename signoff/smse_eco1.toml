@@ -106,7 +106,7 @@ start = "build/pnr/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 # The removed gates are named as the ECO run lists them in reports/eco_cells.rpt.
 except = ["u_control.u_rx_inflight.gen_sequence.generation_store*",
-          "_154301_", "_138695_", "_153943_", "_154302_", "_120855_", "_153944_"]
+          "_127987_", "_127988_", "_160994_", "_160995_", "_160996_", "_160997_"]
 reason = "the key generation of each of the 16 receive in-flight entries is new state, 16 flops on the leaves of the control unit; the six gates named after them fed only the old register and write-data logic of state bits 4 and 5, and were left without a load by the new logic, so the script removes them"
 
 # the requirement's bound on the disturbance of each ECO
