@@ -409,7 +409,7 @@ def check_chains(findings, layout, cells, settings, dp_chains):
 
     def clock_of(inst):
         net = layout.pin_net.get((inst, "CLK"))
-        for _ in range(10):
+        for _ in range(40):
             if net is None:
                 return None
             ports = [pin for name, pin in layout.nets[net] if name == "PIN"]
