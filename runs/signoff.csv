@@ -62,7 +62,7 @@ smse_eco3,cell_area_um2,17293.8
 smse_eco3,core_area_um2,58042.3
 smse_eco3,die_area_um2,59098.4
 smse_eco3,eco_cells_added_or_moved,0
-smse_eco3,excepted_endpoints,2572
+smse_eco3,excepted_endpoints,2574
 smse_eco3,exceptions,12
 smse_eco3,hold_slack_ns,0.007203
 smse_eco3,max_delays_ns,11.909
