@@ -15,7 +15,9 @@ ECO_PNR_BASE_eco2 = build/eco1/pnr
 ECO_PNR_BASE_eco3 = build/eco2/pnr
 
 # ECO 3 changes ECO 2's routed layout in metal alone, so its synthesis keeps the registers
-# that layout holds where the RTL still has them.
+# that layout holds where the RTL still has them. ECO 2's does the same with ECO 1's layout,
+# since without it the equivalence check found no relation between the registers.
+ECO_REGISTERS_LIKE_eco2 = build/eco1/pnr/final.v
 ECO_REGISTERS_LIKE_eco3 = build/eco2/pnr/final.v
 
 # ECO 3 puts spare flops to use, whose names its layout script maps to the registers of the RTL
