@@ -5,10 +5,11 @@ Integration notes
 SRAM macros, closed at 1.1 GHz in ASAP7. The transport connects on the west
 edge and the management processor on the east edge. The host-DMA and flash
 back-end buses cross the block from north to south through two register
-stages each way, because the floorplan leaves no channel around it. Four
-revisions ship in release 1.2, the base and three functional ECOs, with the
-same outline, pins, macros and clock tree. A 1.2 GHz speed grade,
-``smse_1200``, carries the function of ECO 3 on the same die as a fifth level.
+stages each way, because the floorplan leaves no channel around it. There
+are four revisions, the base and three functional ECOs, with the same
+outline, pins, macros and clock tree, and a 1.2 GHz speed grade,
+``smse_1200``, carries the function of ECO 3 on the same die as a fifth
+level.
 
 The first estimate of the design assumed four lanes, but four lanes
 synthesized to about 155,000 cells, over the 110,000 that one whole sign-off
@@ -17,11 +18,11 @@ macros in place of the 34 that four lanes need (run record *First synthesis
 at full size, four lanes*, and the specification, section Size).
 
 Each measured figure below names the run record in ``runs/`` that it comes
-from. The layout figures are those of the release 1.2 run, ``make release``
-from a clean checkout of commit e693f52 with SIGNOFF PASS at all four
-levels, on the layouts of the frozen RTL (commit b91fa6b), unless a figure
-says otherwise (run record *Release 1.2*). The base, ECO 1 and ECO 2 are
-those of release 1.1 (commit a2e8e8a), with the same DEFs and figures.
+from. The layout figures are those of the layouts of release 1.3, built from
+a clean checkout of commit 7c2a825 with the receive timeout timed at
+``tr_in`` (run record *Release 1.3*), unless a figure says otherwise. Where
+a figure is still that of release 1.2 (commit e693f52, the layouts of the
+frozen RTL), it says so.
 
 Outline
 -------
@@ -110,10 +111,10 @@ VSS    24     15.13 to 265.13     17.935 to 167.935    648
 
 The specification allows a static drop of 3 % per rail at this level, counted
 from the bump pads (``signoff/smse.limits.toml``). The package and bumps add
-their own drop on top, so the chip's budget must leave the block its 3 %. The
-release run measured 1.92 % (13.5 mV of 0.70 V, at a key macro) on VDD and 1.35 % on VSS at all four revisions
-(run record *Release 1.2*). Power on the workload was 236.4 mW at TT, against
-236.6 mW in release 1.0. The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
+their own drop on top, so the chip's budget must leave the block its 3 %.
+Sign-off measured 1.93 % (13.5 mV of 0.70 V, at a key macro) on VDD and
+1.35 % on VSS on the base of release 1.3. Power on the workload was
+237.5 mW at TT, of it 4.03 mW leakage (236.4 mW in release 1.2). The SRAMs are counted at 3 mW for each 256x64 and 5 mW for each 256x128,
 as the specification gives, so power and drop are estimates.
 
 Clocks and resets
@@ -123,15 +124,16 @@ Clocks and resets
 clock     func      shift    uncertainty,       mean arrival at the registers,
                              setup and hold     SS and FF
 ========  ========  =======  =================  ==============================
-clk_core  909 ps    10 ns    27 ps, 8 ps        275.0 ps, 180.3 ps
-clk_dp    1000 ps   10 ns    30 ps, 8 ps        174.9 ps, 118.1 ps
+clk_core  909 ps    10 ns    27 ps, 8 ps        267.7 ps, 174.6 ps
+clk_dp    1000 ps   10 ns    30 ps, 8 ps        185.4 ps, 123.2 ps
 ========  ========  =======  =================  ==============================
 
 The two clocks are asynchronous to each other, and no path crosses between
 them. The arrival figures are the block's own insertion delay from its clock
-pins, and the spread over all registers is 37.2 ps (clk_core) and 9.8 ps
-(clk_dp) at SS (``make target-check`` on the layout of the third whole
-sign-off). The Liberty models carry this delay in every port arc.
+pins (sign-off ``clocks`` on the base of release 1.3), and the spread over
+all registers is 53.5 ps (clk_core) and 15.9 ps (clk_dp) at SS
+(``make target-check`` on the same layout). The Liberty models carry this
+delay in every port arc.
 
 ``rst_core_n`` and ``rst_dp_n`` are active low and asynchronous. Each is
 synchronized by two flops in its own domain, so the chip can drive it from any
@@ -186,7 +188,7 @@ chains    clock     count   flops each
 ========  ========  ======  ===========
 
 The chain lengths are those of the base layout. Each chain takes whole clock
-leaves in turn, so only 756 of the 21,306 scan links join flops on two
+leaves in turn, so only 705 of the 21,312 scan links join flops on two
 leaves. ECO 1 adds its 16 flops to chains 15 and 16 and ECO 2 its two flops
 to chain 17 (run record *Release 1.1*). ECO 3 uses two spare flops that were
 in their chains from placement, so its chains are those of ECO 2.
@@ -199,8 +201,8 @@ its edge. A budget is the time that the chip may spend outside the block, and
 the constraints count it from the mean clock arrival at the block's port
 registers. The chip's tree should therefore bring the neighbouring registers'
 clock in line with that arrival, or count the difference against the budget.
-The port registers sit within 15.8 ps of their mean in every corner (clocks
-check of the third whole sign-off). Every input is driven by a
+The port registers sit within 19.2 ps of their mean in every corner (sign-off
+``clocks`` on the base of release 1.3). Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF, and the minimum delay
 outside is 0.
 
@@ -304,23 +306,25 @@ the chip can take it as a metal change of ECO 2.
 ==============================================  ==================  ==================  ==========================
 figure                                          ECO 1, on the base  ECO 2, on ECO 1     ECO 3, on ECO 2
 ==============================================  ==================  ==================  ==========================
-cells added                                     275                 81                  0
+cells added                                     278                 78                  0
 cells removed                                   6                   0                   0
-cells resized, moved                            0, 0                0, 0                0, 0
+cells resized, moved                            5, 0                3, 0                0, 0
 cells rewired (at most 400)                                                             23 (20 of them spares)
-spares used, configuration and commit island    none                none                16 of 42, 4 of 42
-nets rerouted                                   396                 79                  34
-nets rerouted, sign-off ``frozen``              676                 160                 52
+spares used, configuration and commit island    none                none                17 of 42, 3 of 42
+nets rerouted                                   439                 69                  24
 placement, clock tree, pins                     unchanged           unchanged           unchanged, base layers too
-setup at SS, hold at FF                         +21.5 ps, +7.3 ps   +21.5 ps, +7.4 ps   +19.6 ps, +7.2 ps
-power on the workload at TT                     236.5 mW            236.5 mW            236.5 mW
+setup at SS, hold at FF (the flow's timing)     +15.5 ps, +8.0 ps   +15.4 ps, +8.0 ps   +15.6 ps, +8.0 ps
 ==============================================  ==================  ==================  ==========================
 
-The counts of cells, spares and nets are those of ``make eco-disturbance``,
-and the row marked ``frozen``, the timing and the power are sign-off's, all
-from the release 1.2 run (*Release 1.2*). ECO 1's and ECO 2's equal release
-1.1's. For ECO 3 sign-off counts more nets than the disturbance check,
-because the router moved some neighbours' wires too (run record *ECO 3*).
+The counts of cells, spares and nets are those of ``make eco-disturbance``
+on the layouts of release 1.3, and the timing is the layout flow's own at
+the end of each ECO's layout (run record *Release 1.3*). The resized cells
+of ECO 1 and ECO 2 are threshold swaps of their closure, which count against
+the bound like added cells.
+ECO 3's sign-off under the release bars is under way and those of ECO 1
+and ECO 2 are still to be run. A whole run of ECO 1 with ``--record``
+passed every check but ``frozen``, whose list of removed gates then still
+held their names on the base of release 1.2.
 
 Firmware that uses RETIRED takes ECO 3. Masking RETIRED after a key update
 also hides replays of old key records until firmware retires the old slot,
@@ -356,15 +360,20 @@ in the formats of the other revisions. Its SDC and Liberty carry
 The grade is for a controller that runs ``clk_core`` at 1.2 GHz, with the
 firmware that uses RETIRED, as for ECO 3.
 
-The grade's layout signed off at 833 ps in the working build (run record
-*Speed grade smse_1200*, layout and sources of commit 70e8e5c). The figures
-that chip integration needs:
+The grade's layout of release 1.3 passed every own check, and its
+sign-off under the release bars is still to be run. The layout flow's own
+timing reads +6.5 ps of setup at SS, on a Poly1305 path of lane 1, and
++10.5 ps of hold at FF, and the mean clock arrival at its registers is
+256.6 ps at SS (``make grade-target-check``, run record *Release 1.3*). The
+figures that chip integration needs are those of the grade's sign-off in the
+working build of commit 70e8e5c, before the mend of the receive timeout
+(run record *Speed grade smse_1200*):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``smse_1200``
+     - ``smse_1200`` (70e8e5c)
      - ``smse_eco3`` (release 1.2)
    * - ``clk_core`` period
      - 833 ps
@@ -404,10 +413,10 @@ Open items
   entry and exit, but scan capture is not simulated, and ``test_mode``
   changing close to a clock edge is covered only by the synchronizer's
   timing.
-* The routed base layout has 3,351 hold buffers, 2.8 % of its 121,231
-  cells (fillers aside), against 6,897 in release 1.0. Since the chains are
-  stitched by clock leaf, 355 of them sit on scan links (4,152 before). Of
-  the rest, most pad paths from input ports: the pass-through bits take about
+* The routed base layout has 3,254 hold buffers, 2.9 % of its 113,554
+  cells with a function (3,351 in release 1.2, 6,897 in release 1.0). Since
+  the chains are stitched by clock leaf, 379 of them sit on scan links
+  (4,152 in release 1.0). Of the rest, on the layouts of release 1.0, most pad paths from input ports: the pass-through bits take about
   two each for the 20 ps margin of the port repair, and the management slices'
   leaves arrive some 40 ps after the register that the input budget counts
   from. Sibling clock-gate branches that differ by 25 to 31 ps at global route,
@@ -416,47 +425,59 @@ Open items
   area work. The hold repair keeps its margin of 8 ps, although the
   global-route estimate is up to 8.7 ps optimistic where it decides repair,
   because the repair's padding covers that today.
-* The scan link wire, flop to flop, is 47,182 um against 43,283 um in release
+* The scan link wire, flop to flop, is 46,641 um against 43,283 um in release
   1.0, since a chain must walk up and back down a stripe about one leaf wide
-  (*Scan chains by clock leaf*). 21 links still jump a macro column.
+  (*Scan chains by clock leaf*). On the layout of release 1.1, 21 links still
+  jumped a macro column.
 * ``test_mode`` drives a port buffer like every other input on the layouts
-  of all four revisions. On the second routed layout it had met an
+  of all four revisions of release 1.2. On the second routed layout it had met an
   inverter directly (*Second routed layout*).
-* ``make target-check`` reports a path skew of 174.7 ps on clk_core at SS,
+* ``make target-check`` reports a path skew of 205.7 ps on clk_core at SS,
   27 ps of uncertainty included, on a path from a register to a clock gate,
-  which the tree reaches early, against 35.4 ps over all registers (*Release
-  1.1*). On the layout of c76dfaa the worst such
+  which the tree reaches early, against 53.5 ps over all registers, on the
+  base of release 1.3 (174.7 and 35.4 ps in release 1.1). On the layout of
+  c76dfaa the worst such
   path ran from a control register of a lane's hold-buffer ring to the clock
   gate of a buffer entry. The specification gives no skew budget, so the
   figure is reported and not judged. Setup and hold on that path are met.
-* Hold at FF is met with +7.3 ps inside the block (+6.1 ps in release 1.0). Timing the block flat at
+* Hold at FF is met with +7.8 ps inside the block on the base of release
+  1.3 (+7.3 ps in release 1.2, +6.1 ps in release 1.0). Timing the block flat at
   the chip can read hold a few picoseconds worse than the block alone, so the
   chip should time the block's port paths at FF with its own tree and not
   count on more than that margin.
 * The port paths of ``clk_core`` count from the one register that sign-off
   picks nearest the mean clock arrival, and a change of hundredths of a
   picosecond in that mean moved them by 4.3 ps at SS between ECO 2 and ECO 3
-  (section Port budgets). ECO 3's port paths still meet with +19.6 ps of setup
-  and +20.1 ps of hold at SS and +7.2 ps of hold at FF (*Release 1.2*), but a
-  later change may move them by as much again without touching them.
-* ECO 3 used 20 of the 84 spare cells (16 of the configuration island's 42,
-  4 of the commit island's), so a fourth change in metal would start from 26
-  and 38 free spares. The configuration island has no OR2 left, so a
-  further metal change there would build its ORs from NAND2 and inverters.
+  of release 1.2 (section Port budgets). A later change may move them by as
+  much again without touching them.
+* ECO 3 used 20 of the 84 spare cells (17 of the configuration island's 42,
+  3 of the commit island's), so a fourth change in metal would start from 25
+  and 39 free spares. The configuration island has no OR2 and no AND2 left,
+  so a further metal change there would build them from NAND2, NOR2 and
+  inverters.
+* ECO 3's script reads the shapes that synthesis and the earlier ECOs gave
+  the logic around flags[8], check_ok, mg_irq and rsp_data[8]. It takes the
+  shapes seen so far and stops with a message on any other, so a new base
+  may need it taught once more (*Release 1.3*).
 * Sign-off's ``frozen`` check counts no rewired cell, so ECO 3's bound of 400
   changed cells is held by ``make eco-disturbance``, which counts the cells
   whose connections changed (23, *ECO 3*). The spare flops that hold RETIRED
   and its mask bit keep their names (``spare_config_flop_0`` and ``_1``), and
   both equivalence checks pair them with the RTL by function.
-* ECO 3's slowest new nets are the spare flops' outputs, with 287 and 280 ps
-  of slew against the limit of 320 ps at SS (four loads, 71 um each, *ECO 3*).
+* In release 1.2, ECO 3's slowest new nets were the spare flops' outputs,
+  with 287 and 280 ps of slew against the limit of 320 ps at SS (four loads,
+  71 um each, *ECO 3*).
 * Sign-off's figure ``rtl_simulation_s`` for the bench's twelve runs reads
-  36.1, 40.2, 38.6 and 38.9 s on the base, ECO 1, ECO 2 and ECO 3 in the
-  release 1.2 run (42.5 s on ECO 3's working build, *Release 1.2*). That is
-  around the guideline of 40 s for all runs together, which sign-off does not
-  judge, and the mutants and gate runs repeat them. ECO 3's interrupt-timing
+  35.8 s on the base of release 1.3 (36.1 to 38.9 s on the four revisions of
+  release 1.2). That is under the guideline of 40 s for all runs together,
+  which sign-off does not judge, and the mutants and gate runs repeat them. ECO 3's interrupt-timing
   steps take a write-1-to-clear and a mask write to act after the same number
   of cycles (open question 7 of the testbench notes in ECO 3's patch).
+* Sign-off's RTL match proves all but 2 of the base's 67,526 compare points;
+  those two, bits of the receive beat's byte count (``u_rx.beat_keep_count``),
+  rest on 20,000 random cycles (*Release 1.3*). The project's equivalence
+  check of the same final netlist against the RTL (``make equiv``) proves the
+  whole netlist, those bits included.
 * Three control mutants survive in the sign-off's draw, each with its reason
   (*Top-level testbench*, section Mutants). The test controller's mutants that
   act only while ``test_mode`` is 1 or on what a chain shifts out are caught by
@@ -476,6 +497,8 @@ release  commit   what it changed
 1.1      a2e8e8a  scan chains by clock leaf and power recovery in the base's
                   closure, on the same RTL (*Release 1.1*)
 1.2      e693f52  ECO 3 (*Release 1.2*)
+1.3      7c2a825  the receive timeout timed at ``tr_in``, at all five levels laid
+                  out again; signed off so far for the base (*Release 1.3*)
 =======  =======  =============================================================
 
 Every release is built from the frozen RTL of commit b91fa6b, at the frozen

@@ -300,14 +300,15 @@ also hold ``tready`` low while ``busy``.
 The receive timeout is timed at ``tr_in``, since the packet stage can wait
 behind its descriptor while the slice goes on taking beats, and a gap seen
 there would be shorter than the one at the port. ``u_rx`` counts the cycles
-with ``tr_in_tready`` high since the last beat of a packet was taken, and each
-first beat carries a late bit through the input slice, set when that count
-was over TIMEOUT (0 acts as 1). A gap stays late once it has passed TIMEOUT,
-even if TIMEOUT is raised afterwards. The count does not run inside a packet. The
-packet stage drops the open message in order, once the packet ahead is done
-there and the message stage has taken its descriptor. It does so before it judges a late
-first beat, which it holds meanwhile, and also when the count has passed
-TIMEOUT with no beat in the slice or the beat register.
+with the input slice ready (``tr_in_tready`` outside reset) since the last
+beat of a packet was taken, and each first beat carries a late bit through the
+input slice, set when that count was over TIMEOUT (0 acts as 1). A gap stays
+late once it has passed TIMEOUT, even if TIMEOUT is raised afterwards. The
+count does not run inside a packet. The packet stage drops the open message in
+order, once the packet ahead is done there and the message stage has taken its
+descriptor. It does so before it judges a late first beat, which it holds
+meanwhile, and also when the count has passed TIMEOUT with no beat in the
+slice or the beat register.
 
 ``u_rx`` and ``u_mg`` hand records to ``u_dispatch`` through the same
 interface, ``rx_*`` and ``mg_*`` at the dispatcher:

@@ -56,3 +56,17 @@ grade-final,70e8e5c,grt,4.80,0,,0,,,,"after repair on global routes"
 grade-final,70e8e5c,route,5.33,0,8.97,0,0,108204,16705,"flow's timing; Poly1305 without SLVT; 5.19% SLVT; 3164 hold cells"
 grade-final,70e8e5c,signoff,7.96,0,6.64,0,0,108204,16705,"signoff run --record (41 min, 27 GB): SIGNOFF PASS smse_1200 (28 passed); 259.3 mW; IR 2.10/1.48 %; figures written to runs/signoff.csv"
 grade-final-release-bars,70e8e5c,signoff,7.96,0,6.64,0,0,108204,16705,"signoff run --release in the working build (37 min): SIGNOFF PASS smse_1200 (29 passed, record within tolerance); figures as the recorded run"
+mend-first,9092310,route,9.97,0,8.95,0,0,,,"working build: first layout of the port-side timeout count, before the late bit that stays; closure's power recovery first stopped 0.22 ps short (clock-net take-back of bbd40bd)"
+release-1.3-start1,c56d903,route,-7.05,,7.79,0,,,,"clean clone: routed base -7.05 ps before closure; the swap repair added a hold buffer that the final stage cannot place, and closure stopped (registers held and a 15 ps aim in f4b714a)"
+release-1.3-start3,b7be856,signoff,,,,,,,,"clean clone: ECO 3's script stopped on the new ECO 2 (0157aa7); SIGNOFF FAIL smse with --release on crossings: rst_core_n reached the new gap count through tr_in_tready (7c2a825)"
+release-1.3,7c2a825,route,15.75,0,7.95,0,0,113554,17429,"clean clone of 7c2a825: base flow, 8643 swaps after power recovery; final DEF ecc8df5e, as the working build's"
+release-1.3,7c2a825,signoff,23.39,0,7.76,0,0,113554,17429,"SIGNOFF FAIL smse with --release: 27 passed, record failed on excepted_endpoints (2574, recorded 2572) alone; IR 1.93/1.35 %; 237.5 mW; 3254 hold cells"
+release-1.3-eco1,7c2a825,route,15.45,0,7.95,0,0,,,"same build: ECO 1 on the new base, 278 added 6 removed 5 resized 0 moved; flow's timing"
+release-1.3-eco2,7c2a825,route,15.43,0,7.95,0,0,,,"same build: ECO 2, 78 added 0 removed 3 resized 0 moved; flow's timing"
+release-1.3-eco3,6a30450,route,15.59,0,7.95,0,0,,,"same build: ECO 3 in metal alone with the script of 6a30450, 23 rewired (17 config and 3 commit spares), 24 nets rerouted; equivalent to the patched RTL"
+release-1.3-grade,7c2a825,route,6.53,0,10.52,0,0,109631,,"same build: grade flow, 4.68 % SLVT, none in Poly1305; 91548 synthesized cells; 2895 hold cells; flow's timing"
+release-1.3-own,6a30450,own,,,,,,,,"same build: own checks and views 21 passed 0 failed (scan, reset, targets 22 of 22, disturbance, LEF, grade unit, targets, scan, reset, threshold mix, and their bad cases)"
+release-1.3-rec,7c2a825,signoff,,,,,,,,"same build: sign-off --only exceptions --record on the base (excepted_endpoints 2574); whole run --record on ECO 1: 28 passed, frozen failed on the six removed gates' old names (534e9df)"
+release-1.3,bcfce28,signoff,23.39,0,7.76,0,0,113554,17429,"same layout, 08:09 to 09:16: SIGNOFF PASS smse with --release (29 passed); IR 1.93/1.35 %; 237.5 mW; bench RTL simulation 35.8 s"
+release-1.3-rec-eco3,bcfce28,signoff,,,,,,,,"same build: sign-off --only exceptions --record on ECO 3 (excepted_endpoints 2574)"
+eco2-equiv-registers,4550acc,equiv,,,,,,,,"ECO 2's netlist of release 1.3 against its RTL synthesized keeping ECO 1's registers: EQUIVALENT (INCONCLUSIVE before, at 4 and 8 threads)"

@@ -12,95 +12,100 @@ the same die as a fifth level.
 
 ## Status
 
-Release 1.2 (commit e693f52, run record *Release 1.2*) is the signed-off
-release of four levels: the base `smse` and the ECO revisions `smse_eco1`,
-`smse_eco2` and `smse_eco3`. One `make release` from a clean checkout built
-all four to GDS and gave SIGNOFF PASS under the release bars, with every one
-of the project's own checks passing:
+The receive timeout follows the interface document's rule at every level
+from commit 7c2a825 on: an open message is dropped once more than TIMEOUT
+cycles with `tr_in_tready` high pass at `tr_in` after its last packet, also
+while the packet ahead of it waits for a lane (interface document, section
+Receive). The five levels, the base `smse`, the ECO revisions `smse_eco1`,
+`smse_eco2` and `smse_eco3` and the 1.2 GHz grade `smse_1200`, were laid
+out again for it from a clean checkout, ECO 1 to ECO 3 as scripts on the
+routed database of the level below as before, and every one of the
+project's own checks passed on those layouts (run record *Release 1.3*).
 
-```
-SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS smse_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
+Release 1.3 is the sign-off of those five layouts under the release bars.
+It is made level by level, and stands as follows (commit of each run in the
+table, run record *Release 1.3*):
 
-The revisions, their views and the earlier releases are described in the
-integration notes (sections *ECO revisions*, *Views* and *Release history*).
+| level | layout of release 1.3 | sign-off under the release bars |
+|---|---|---|
+| `smse` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse: 29 passed` (commit bcfce28, 08:09 to 09:16 UTC) |
+| `smse_eco1` | commit 7c2a825, own checks pass | not yet run; a whole run with `--record` passed 28 checks and failed `frozen` on six renamed gates, since mended (534e9df) |
+| `smse_eco2` | commit 7c2a825, own checks pass | not yet run; its equivalence check is mended at 4550acc, which builds ECO 2's layout again |
+| `smse_eco3` | commit 6a30450, own checks pass | under way (commit 9f765f0) |
+| `smse_1200` | commit 7c2a825, own checks pass | not yet run |
 
-The speed grade `smse_1200` (ECO 3's function at 833 ps) is signed off in the
-working build and is not part of a release yet. On the layout and sources of
-commit 70e8e5c, a whole sign-off with `--record` wrote its figures, and a
-second one under the release bars gave the same figures and
-`SIGNOFF PASS smse_1200: 29 passed` (run record *Speed grade smse_1200*).
-Release 1.3, one `make release` of all five levels from a clean checkout, is
-still to be made (integration notes, section *Speed grade smse_1200*).
+Release 1.2 (commit e693f52, run record *Release 1.2*) stays the last release
+signed off at all four 1.1 GHz levels, and the grade was signed off in a
+working build of commit 70e8e5c (run record *Speed grade smse_1200*). Both
+have the receive timeout as it was timed before the mend.
 
 ## Targets, 1.1 GHz levels
 
-The figures come from the release 1.2 run at commit e693f52 (run record
-*Release 1.2*) and are the base's unless the row names a revision.
+The figures are the base's on its layout of release 1.3 (commit 7c2a825,
+run record *Release 1.3*), from its whole sign-off under the release bars
+and the project's own checks, unless the row names a revision.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +22.5 ps (shift +7.48 ns) | sign-off `slack` |
+| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 909 ps | +23.4 ps (shift +7.32 ns) | sign-off `slack` |
 | clk_dp setup | 1000 ps | met | sign-off `slack` |
-| hold at FF, 8 ps uncertainty | 0 ps | +7.3 ps (+23.0 ps at SS) | sign-off `slack` |
-| port budgets | 410, 365, 500 ps | met, worst +31.2 ps (`rst_core_n` to `tr_out_tvalid`) | sign-off `slack`, `sdc`, `clocks` |
-| slew, capacitance, fanout | Liberty limits | no violator, worst slew 295 of 320 ps, every switching port buffered | sign-off `electrical` |
-| SLVT cells | at most 35% | 6.94% of 111,309 cells with a function | `make target-check` |
-| static IR drop per rail | at most 3% | 1.92% VDD, 1.35% VSS | sign-off `ir` |
+| hold at FF, 8 ps uncertainty | 0 ps | +7.8 ps (+22.0 ps at SS) | sign-off `slack` |
+| port budgets | 410, 365, 500 ps | met, worst output +49.1 ps (`rst_core_n` to `tr_out_tvalid`), port registers within 19.2 ps of the mean arrival | sign-off `slack`, `sdc`, `clocks` |
+| slew, capacitance, fanout | Liberty limits | no violator, worst slew 304.5 of 320 ps, every switching port buffered | sign-off `electrical` |
+| SLVT cells | at most 35% | 6.35% of 113,554 cells with a function | `make target-check` |
+| static IR drop per rail | at most 3% | 1.93% VDD, 1.35% VSS | sign-off `ir` |
 | throughput `block_cycles` | at most 41.0 | 41.00 | sign-off `goals`, bench run `workload` |
-| utilization at start of placement | 56% | 55.91% at freeze (netlist of c76dfaa), 54.85% for the frozen RTL | `make target-check` |
+| utilization at start of placement | 56% | 55.91% at freeze (netlist of c76dfaa), 55.18% for the RTL of release 1.3 | `make target-check` |
 | outline | about 4:3 wide | 280.260 x 210.870 um (59,098.4 um2), height over width 0.752 | sign-off `goals`, `make target-check` |
-| standard cells | about 80,000 (estimate) | 94,777 synthesized, 111,309 placed with a function (121,231 with taps) | sign-off `size`, `placement` |
+| standard cells | about 80,000 (estimate) | 96,599 synthesized, 113,554 placed with a function (123,446 with taps) | sign-off `size`, `placement` |
 | router DRC, overflow | none | 0 markers, no overflow | sign-off `routing` |
 | DRC (KLayout deck) | no class of error beyond a stock block's | pass on 128 of 638 windows | sign-off `drc` |
-| LVS, equivalence, RTL match, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
+| LVS, equivalence, RTL match, crossings | pass | pass (the RTL match rests 2 of 67,526 points on random cycles, which `make equiv` proves) | sign-off `lvs`, `equiv`, `rtl`, `crossings`; `make equiv` |
 | gate-level simulation | pass | pass | sign-off `gatesim` |
 | scan shift through every chain, secure test entry and exit | pass | pass on all four revisions, 43 chains | `make scan-sim` |
 | four-state reset, no unknown control output | pass | pass, 7 outputs for 600 cycles | `make reset-x-sim` |
-| coverage, lines and branches | 90% | 99.9%, 98.5% | sign-off `coverage` |
+| coverage, lines and branches | 90% | 99.9%, 98.7% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
-| power | reported | 236.4 mW on the workload at TT | sign-off `power` |
-| ECO 1 | at most 400 cells added or moved | SIGNOFF PASS, 275 added, 6 removed, none resized or moved | sign-off `smse_eco1`, `make eco-disturbance` |
-| ECO 2 | at most 400 cells added or moved | SIGNOFF PASS, 81 added, none removed, resized or moved | sign-off `smse_eco2`, `make eco-disturbance` |
-| ECO 3 | in metal alone, at most 400 cells changed | SIGNOFF PASS, 23 cells rewired, none added, removed, resized or moved, setup +19.6 ps at SS, hold +7.2 ps at FF, IR 1.92% and 1.35% | sign-off `smse_eco3` (`frozen`), `make eco-disturbance` |
-| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all four revisions, LEF check 27 of 27 items on each | `make views-all`, `make lef-check` |
+| power | reported | 237.5 mW on the workload at TT | sign-off `power` |
+| ECO 1 | at most 400 cells added or moved | 278 added, 6 removed, 5 resized, none moved; sign-off under the release bars not yet run | `make eco-disturbance`, sign-off `smse_eco1` |
+| ECO 2 | at most 400 cells added or moved | 78 added, none removed, 3 resized, none moved; sign-off under the release bars not yet run | `make eco-disturbance`, sign-off `smse_eco2` |
+| ECO 3 | in metal alone, at most 400 cells changed | 23 cells rewired, none added, removed, resized or moved; sign-off under the release bars under way | `make eco-disturbance`, sign-off `smse_eco3` (`frozen`) |
+| views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all five revisions, LEF check 27 of 27 items on each | `make views-all`, `make lef-check` |
 
 ## Targets, 1.2 GHz grade
 
-The figures come from the sign-off run with `--record` on the layout and
-sources of commit 70e8e5c, and the project's own checks on the same layout
-(run record *Speed grade smse_1200*). The specification's limits are the
+The figures are the grade's on its layout of release 1.3 (commit 7c2a825,
+run record *Release 1.3*), from the project's own checks and the layout flow's
+timing. Its sign-off under the release bars is not yet run, so the rows that
+only sign-off measures give the figures of the working build of commit
+70e8e5c, before the mend (run record *Speed grade smse_1200*), marked 1.2. The specification's limits are the
 1.1 GHz block's but for the period and the macro powers for IR.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 833 ps | +7.96 ps (`tr_out_tready` to the transport output register; shift +7.56 ns) | sign-off `slack` |
-| clk_dp setup | 1000 ps | met | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps | +6.64 ps at FF, +22.8 ps at SS | sign-off `slack` |
-| port budgets | 410, 365, 500 ps outside | met, port registers within 28.8 ps of the mean arrival (41.7 ps allowed) | sign-off `slack`, `clocks` |
-| slew, capacitance, fanout | Liberty limits | no violator | sign-off `electrical` |
-| SLVT cells | at most 35% | 5.19% of 108,204 cells with a function, none in Poly1305 | `make grade-target-check`, `make grade-vt-check` |
-| static IR drop per rail | at most 3%, macros at 3.3 and 5.5 mW | 2.10% VDD, 1.48% VSS | sign-off `ir` |
-| throughput `block_cycles` | at most 41.0 | 41.00 (Poly1305 at 8 cycles a block) | sign-off `goals` |
-| die area | the 1.1 GHz block's | 59,098.4 um2, same outline, pins and macros | sign-off `goals` |
-| standard cells | under the limit and the fit of 110,000 | 89,862 synthesized, 108,204 placed with a function | sign-off `size`, `make grade-cells` |
-| router DRC, DRC, LVS, equivalence, RTL match, crossings, gate-level simulation | pass | pass | sign-off |
+| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 833 ps | +6.5 ps by the flow's timing; +7.96 ps in sign-off (1.2) | sign-off `slack` |
+| clk_dp setup | 1000 ps | met (1.2) | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps | +10.5 ps at FF by the flow's timing; +6.64 ps at FF, +22.8 ps at SS in sign-off (1.2) | sign-off `slack` |
+| port budgets | 410, 365, 500 ps outside | met, port registers within 28.8 ps of the mean arrival (1.2) | sign-off `slack`, `clocks` |
+| slew, capacitance, fanout | Liberty limits | no violator (1.2) | sign-off `electrical` |
+| SLVT cells | at most 35% | 4.68% of 109,631 cells with a function, none in Poly1305 | `make grade-target-check`, `make grade-vt-check` |
+| static IR drop per rail | at most 3%, macros at 3.3 and 5.5 mW | 2.10% VDD, 1.48% VSS (1.2) | sign-off `ir` |
+| throughput `block_cycles` | at most 41.0 | 41.00, Poly1305 at 8 cycles a block (1.2) | sign-off `goals` |
+| die area | the 1.1 GHz block's | 59,098.4 um2, same outline, pins and macros | `make grade-target-check` |
+| standard cells | under the limit and the fit of 110,000 | 91,548 synthesized, 109,631 placed with a function | `make grade-cells`, `make grade-target-check` |
+| router DRC, DRC, LVS, equivalence, RTL match, crossings, gate-level simulation | pass | pass (1.2); the equivalence check of the new layout's netlist (`make grade-equiv`) passes | sign-off |
 | scan shift through every chain, test entry, four-state reset | pass | pass, 43 chains | `make grade-scan-sim`, `make grade-reset-x-sim` |
 | unit testbenches on the grade's RTL | pass | pass (Poly1305 at `BLOCK_CYCLES` 8) | `make grade-unit` |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.8%, 98.4%; 30 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
-| power on the workload at TT | reported | 259.3 mW, of it 4.01 mW leakage (ECO 3: 236.5 mW, 4.02 mW) | sign-off `power` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.8%, 98.4%; 30 of 30, 17 of 20 (1.2) | sign-off `coverage`, `mutants` |
+| power on the workload at TT | reported | 259.3 mW, of it 4.01 mW leakage (1.2) | sign-off `power` |
 | views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, LEF check 27 of 27 items | `make views-grade`, `make lef-check` |
 
 ## Open items
 
-None of these is a sign-off miss of release 1.2 or of the grade.
-
-- Release 1.3 is not made yet; the grade passed the release bars in the working build only (run record *Speed grade smse_1200*).
-- The grade's worst setup margin is 8.0 ps at SS, on `tr_out_tready` to the transport output register (integration notes, *Speed grade smse_1200*).
-
+- Release 1.3 is not complete: the base is signed off under the release bars, ECO 3's sign-off is under way, and those of ECO 1, ECO 2 and the grade are still to be run (run record *Release 1.3*).
+- The grade's layout of release 1.3 meets setup at SS by 6.5 ps by the flow's timing, its worst path in lane 1's Poly1305, which stays off SLVT (integration notes, *Speed grade smse_1200*).
+- Sign-off's RTL match rests 2 of the base's 67,526 compare points on random cycles; the project's equivalence check proves them (integration notes, *Open items*).
+- ECO 3's script reads the shapes that synthesis gave the logic it taps, and a new base may need it taught again (integration notes, *Open items*, and run record *Release 1.3*).
 - Paths through the SRAMs rest on a typical-only timing model and are estimates (integration notes, *Open items*).
 - The DRC deck runs on a sample of the die's windows (integration notes, *Open items*).
 - Scan capture is not simulated, and a `test_mode` change close to a clock edge is covered by timing only (integration notes, *Open items*).
@@ -110,8 +115,7 @@ None of these is a sign-off miss of release 1.2 or of the grade.
 - The port paths of `clk_core` can move by a few picoseconds when sign-off counts them from another register (integration notes, *Port budgets*, and run record *ECO 3*).
 - ECO 3's bound of 400 changed cells is held by the project's disturbance check, since sign-off counts no rewired cell (integration notes, *Open items*, and run record *ECO 3*).
 - The spares left after ECO 3 limit a further change in metal (integration notes, *Open items*).
-- ECO 3's slowest new nets, the outputs of the spare flops, come closest to the slew limit (run record *ECO 3*).
-- The bench's RTL simulation time is around the sign-off's guideline (integration notes, *Open items*).
+- In release 1.2, ECO 3's slowest new nets, the outputs of the spare flops, came closest to the slew limit (run record *ECO 3*).
 - Three control mutants survive (integration notes, *Open items*, and the testbench notes, section *Mutants*).
 - The chip should time the block's port paths at FF with its own tree (integration notes, *Open items*).
 
