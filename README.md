@@ -8,7 +8,7 @@ with the host-DMA to flash back-end buses passing through it from north to
 south. A 1.2 GHz speed grade, `smse_1200`, carries the function of ECO 3 on
 the same die as a fifth level.
 
-![routed layout of ECO 3, the last revision, as make eco3-pnr built it at commit 270dbbe (flow/picture.py)](runs/route-eco3.png)
+![routed layout of the base of release 1.3, as make final built it from a clean checkout of commit 7c2a825 (flow/picture.py)](runs/route-release-1.3.png)
 
 ## Status
 
