@@ -284,9 +284,10 @@ Not run or not judged
 * The equivalence check of ECO 2's netlist against its RTL (``make
   eco2-equiv``) was INCONCLUSIVE on the layouts of this run. With ECO 2's
   RTL synthesized keeping the registers of ECO 1's layout (commit 4550acc)
-  it ended EQUIVALENT on the same netlist. That change builds ECO 2's layout
-  again from a changed register table, so the ECO 2 and ECO 3 layouts that
-  this run signs off are those of the commit before it.
+  it ended EQUIVALENT on the same netlist. The change gives ECO 2's layout
+  script a register table that differs in three rows, and ECO 2's layout
+  built again from it has the same final DEF (SHA-256 b94d7080...), so the
+  layouts of this run are also those of the later commits.
 * Sign-off's RTL match rests 2 of 67,526 compare points on random cycles
   (``u_rx.beat_keep_count[1]`` and ``[2]``); ``make equiv`` proves the
   whole netlist.

@@ -30,7 +30,7 @@ table, run record *Release 1.3*):
 |---|---|---|
 | `smse` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse: 29 passed` (commit bcfce28, 08:09 to 09:16 UTC) |
 | `smse_eco1` | commit 7c2a825, own checks pass | not yet run; a whole run with `--record` passed 28 checks and failed `frozen` on six renamed gates, since mended (534e9df) |
-| `smse_eco2` | commit 7c2a825, own checks pass | not yet run; its equivalence check is mended at 4550acc, which builds ECO 2's layout again |
+| `smse_eco2` | commit 7c2a825, own checks pass | not yet run; its equivalence check is mended at 4550acc, with the same layout |
 | `smse_eco3` | commit 6a30450, own checks pass | under way (commit 9f765f0) |
 | `smse_1200` | commit 7c2a825, own checks pass | not yet run |
 
