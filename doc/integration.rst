@@ -321,8 +321,9 @@ on the layouts of release 1.3, and the timing is the layout flow's own at
 the end of each ECO's layout (run record *Release 1.3*). The resized cells
 of ECO 1 and ECO 2 are threshold swaps of their closure, which count against
 the bound like added cells.
-ECO 3's sign-off under the release bars is under way and those of ECO 1
-and ECO 2 are still to be run. A whole run of ECO 1 with ``--record``
+ECO 3 passed its sign-off under the release bars (SIGNOFF PASS, 30 passed,
+setup +23.4 ps at SS, hold +7.1 ps at FF, 237.6 mW), and those of ECO 1 and
+ECO 2 are still to be run. A whole run of ECO 1 with ``--record``
 passed every check but ``frozen``, whose list of removed gates then still
 held their names on the base of release 1.2.
 
@@ -498,7 +499,7 @@ release  commit   what it changed
                   closure, on the same RTL (*Release 1.1*)
 1.2      e693f52  ECO 3 (*Release 1.2*)
 1.3      7c2a825  the receive timeout timed at ``tr_in``, at all five levels laid
-                  out again; signed off so far for the base (*Release 1.3*)
+                  out again; signed off so far for the base and ECO 3 (*Release 1.3*)
 =======  =======  =============================================================
 
 Every release is built from the frozen RTL of commit b91fa6b, at the frozen

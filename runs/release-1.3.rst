@@ -16,7 +16,7 @@ level      layout                    sign-off under the release bars
 base       7c2a825, own checks pass  SIGNOFF PASS, 29 passed (commit bcfce28, 08:09 to 09:16)
 ECO 1      7c2a825, own checks pass  not yet run
 ECO 2      7c2a825, own checks pass  not yet run
-ECO 3      6a30450, own checks pass  under way from 09:31 (commit 9f765f0)
+ECO 3      6a30450, own checks pass  SIGNOFF PASS, 30 passed (commit 9f765f0, 09:31 to 10:28)
 grade      7c2a825, own checks pass  not yet run
 =========  ========================  ==========================================================
 
@@ -215,6 +215,7 @@ Verdicts
 .. code-block:: text
 
    SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS smse_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
    ir     drop/VDD              1.9254 % (at most 3), 13.5 mV at u_control.u_keys.u_key_tx0_3.u_macro
    ir     drop/VSS              1.3499 % (at most 3), 9.45 mV at u_control.u_keys.u_key_rx1_2.u_macro
    slack  setup/func/SS         0.023389 ns, u_lane[1].u_lane.u_poly1305.r[90] to window_sum[93]
@@ -223,8 +224,12 @@ Verdicts
    electrical slew/func/SS      0 pins over; worst 0.3045 ns (at most 0.32)
    mutants all 30 of 30 caught; control 17 of 20 caught
 
-The base's report carries the release flag, lists no check as not run, and
-its ``record`` passed against the renewed figures. ``lock`` compared the
+ECO 3's report gives setup +23.4 ps at SS (the base's Poly1305 path),
+hold +7.1 ps at FF, 237.6 mW, IR 1.93 % and 1.35 %, coverage 99.8 % and
+98.6 %, 30 of 30 and 17 of 20 mutants, and ``frozen`` with no change to
+the base layers, clock tree, pins, pin order or outline. Both reports carry
+the release flag, list no check as not run, and passed ``record`` against
+the renewed figures. ``lock`` compared the
 project with the locked files, through a link beside the clone that is not
 part of the project. The project's own checks of the same layouts closed
 with these lines:
@@ -249,22 +254,22 @@ Figures
 ======================  ================  ================  ================  ================
 item                    base, 1.2         base, 1.3         ECO 3, 1.3        grade, 1.3
 ======================  ================  ================  ================  ================
-setup, func, SS         +22.5 ps          +23.4 ps          +15.6 ps (flow)   +6.5 ps (flow)
-hold, func, FF          +7.3 ps           +7.8 ps           +8.0 ps (flow)    +10.5 ps (flow)
-IR drop, VDD and VSS    1.92 %, 1.35 %    1.93 %, 1.35 %
-power, workload at TT   236.4 mW          237.5 mW
+setup, func, SS         +22.5 ps          +23.4 ps          +23.4 ps          +6.5 ps (flow)
+hold, func, FF          +7.3 ps           +7.8 ps           +7.1 ps           +10.5 ps (flow)
+IR drop, VDD and VSS    1.92 %, 1.35 %    1.93 %, 1.35 %    1.93 %, 1.35 %
+power, workload at TT   236.4 mW          237.5 mW          237.6 mW
 synthesized cells       94,777            96,599            96,868            91,548
 placed cells with a     111,309           113,554                             109,631
 function
 SLVT share              6.94 %            6.35 %                              4.68 %
 hold cells              3,351             3,254             3,257             2,895
-coverage, lines and     99.9 %, 98.5 %    99.9 %, 98.7 %
+coverage, lines and     99.9 %, 98.5 %    99.9 %, 98.7 %    99.8 %, 98.6 %
 branches
 excepted endpoints      2,572             2,574             2,574
 ======================  ================  ================  ================  ================
 
 Figures marked (flow) are the layout flow's own timing at the end of the
-level's layout, since the level's sign-off has not ended. Sign-off read the
+level's layout, since the level has no sign-off yet. Sign-off read the
 base 7.6 ps better than the flow's timing (+15.7 ps). The base's final DEF
 has the SHA-256 ecc8df5e..., that of ECO 3 c845aa45..., and that of the
 grade eeaa2417....
@@ -273,7 +278,7 @@ Not run or not judged
 ---------------------
 
 * The sign-offs under the release bars of ECO 1, ECO 2 and the grade are
-  still to be run, and ECO 3's was under way when this record was written.
+  still to be run.
   Each whole sign-off of these layouts takes about an hour, most of it in
   the exceptions check, so four more take a session of their own.
 * The recorded figures of ECO 2 and the grade are still release 1.2's and

@@ -70,3 +70,4 @@ release-1.3-rec,7c2a825,signoff,,,,,,,,"same build: sign-off --only exceptions -
 release-1.3,bcfce28,signoff,23.39,0,7.76,0,0,113554,17429,"same layout, 08:09 to 09:16: SIGNOFF PASS smse with --release (29 passed); IR 1.93/1.35 %; 237.5 mW; bench RTL simulation 35.8 s"
 release-1.3-rec-eco3,bcfce28,signoff,,,,,,,,"same build: sign-off --only exceptions --record on ECO 3 (excepted_endpoints 2574)"
 eco2-equiv-registers,4550acc,equiv,,,,,,,,"ECO 2's netlist of release 1.3 against its RTL synthesized keeping ECO 1's registers: EQUIVALENT (INCONCLUSIVE before, at 4 and 8 threads)"
+release-1.3-eco3,9f765f0,signoff,23.37,0,7.09,0,0,,17469,"same layouts, 09:31 to 10:28: SIGNOFF PASS smse_eco3 with --release (30 passed); frozen 0 changes; 237.6 mW; IR 1.93/1.35 %"

@@ -31,7 +31,7 @@ table, run record *Release 1.3*):
 | `smse` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse: 29 passed` (commit bcfce28, 08:09 to 09:16 UTC) |
 | `smse_eco1` | commit 7c2a825, own checks pass | not yet run; a whole run with `--record` passed 28 checks and failed `frozen` on six renamed gates, since mended (534e9df) |
 | `smse_eco2` | commit 7c2a825, own checks pass | not yet run; its equivalence check is mended at 4550acc, with the same layout |
-| `smse_eco3` | commit 6a30450, own checks pass | under way (commit 9f765f0) |
+| `smse_eco3` | commit 6a30450, own checks pass | `SIGNOFF PASS smse_eco3: 30 passed` (commit 9f765f0, 09:31 to 10:28 UTC) |
 | `smse_1200` | commit 7c2a825, own checks pass | not yet run |
 
 Release 1.2 (commit e693f52, run record *Release 1.2*) stays the last release
@@ -69,7 +69,7 @@ and the project's own checks, unless the row names a revision.
 | power | reported | 237.5 mW on the workload at TT | sign-off `power` |
 | ECO 1 | at most 400 cells added or moved | 278 added, 6 removed, 5 resized, none moved; sign-off under the release bars not yet run | `make eco-disturbance`, sign-off `smse_eco1` |
 | ECO 2 | at most 400 cells added or moved | 78 added, none removed, 3 resized, none moved; sign-off under the release bars not yet run | `make eco-disturbance`, sign-off `smse_eco2` |
-| ECO 3 | in metal alone, at most 400 cells changed | 23 cells rewired, none added, removed, resized or moved; sign-off under the release bars under way | `make eco-disturbance`, sign-off `smse_eco3` (`frozen`) |
+| ECO 3 | in metal alone, at most 400 cells changed | SIGNOFF PASS, 23 cells rewired, none added, removed, resized or moved, setup +23.4 ps at SS, hold +7.1 ps at FF, IR 1.93% and 1.35% | `make eco-disturbance`, sign-off `smse_eco3` (`frozen`) |
 | views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all five revisions, LEF check 27 of 27 items on each | `make views-all`, `make lef-check` |
 
 ## Targets, 1.2 GHz grade
@@ -102,7 +102,7 @@ only sign-off measures give the figures of the working build of commit
 
 ## Open items
 
-- Release 1.3 is not complete: the base is signed off under the release bars, ECO 3's sign-off is under way, and those of ECO 1, ECO 2 and the grade are still to be run (run record *Release 1.3*).
+- Release 1.3 is not complete: the base and ECO 3 are signed off under the release bars, and the sign-offs of ECO 1, ECO 2 and the grade are still to be run, each after a run with `--record` (run record *Release 1.3*).
 - The grade's layout of release 1.3 meets setup at SS by 6.5 ps by the flow's timing, its worst path in lane 1's Poly1305, which stays off SLVT (integration notes, *Speed grade smse_1200*).
 - Sign-off's RTL match rests 2 of the base's 67,526 compare points on random cycles; the project's equivalence check proves them (integration notes, *Open items*).
 - ECO 3's script reads the shapes that synthesis gave the logic it taps, and a new base may need it taught again (integration notes, *Open items*, and run record *Release 1.3*).
