@@ -43,20 +43,20 @@ smse_eco1,synth_cells,94954
 smse_eco1,timed_endpoints,112634
 smse_eco1,wire_length_um,1.32997e+06
 smse_eco2,bench_block_cycles,41
-smse_eco2,cell_area_um2,17293.8
+smse_eco2,cell_area_um2,17469.1
 smse_eco2,core_area_um2,58042.3
 smse_eco2,die_area_um2,59098.4
-smse_eco2,eco_cells_added_or_moved,81
-smse_eco2,excepted_endpoints,2572
+smse_eco2,eco_cells_added_or_moved,78
+smse_eco2,excepted_endpoints,2574
 smse_eco2,exceptions,12
-smse_eco2,hold_slack_ns,0.007357
+smse_eco2,hold_slack_ns,0.007837
 smse_eco2,max_delays_ns,11.909
 smse_eco2,period_ns,0.909
-smse_eco2,power_mw,236.492
-smse_eco2,setup_slack_ns,0.021511
-smse_eco2,synth_cells,100189
-smse_eco2,timed_endpoints,112583
-smse_eco2,wire_length_um,1.30655e+06
+smse_eco2,power_mw,237.576
+smse_eco2,setup_slack_ns,0.023388
+smse_eco2,synth_cells,95376
+smse_eco2,timed_endpoints,112644
+smse_eco2,wire_length_um,1.33077e+06
 smse_eco3,bench_block_cycles,41
 smse_eco3,cell_area_um2,17293.8
 smse_eco3,core_area_um2,58042.3
