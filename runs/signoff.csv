@@ -14,7 +14,7 @@ smse,synth_cells,94777
 smse,timed_endpoints,112493
 smse,wire_length_um,1.30128e+06
 smse_1200,bench_block_cycles,41
-smse_1200,cell_area_um2,16705.2
+smse_1200,cell_area_um2,16916
 smse_1200,core_area_um2,58042.3
 smse_1200,die_area_um2,59098.4
 smse_1200,excepted_endpoints,2572
@@ -24,9 +24,9 @@ smse_1200,max_delays_ns,11.833
 smse_1200,period_ns,0.833
 smse_1200,power_mw,259.323
 smse_1200,setup_slack_ns,0.007959
-smse_1200,synth_cells,89862
-smse_1200,timed_endpoints,111807
-smse_1200,wire_length_um,1.29265e+06
+smse_1200,synth_cells,91548
+smse_1200,timed_endpoints,111847
+smse_1200,wire_length_um,1.31679e+06
 smse_eco1,bench_block_cycles,41
 smse_eco1,cell_area_um2,17462.7
 smse_eco1,core_area_um2,58042.3
