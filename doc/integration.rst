@@ -321,11 +321,21 @@ on the layouts of release 1.3, and the timing is the layout flow's own at
 the end of each ECO's layout (run record *Release 1.3*). The resized cells
 of ECO 1 and ECO 2 are threshold swaps of their closure, which count against
 the bound like added cells.
-ECO 3 passed its sign-off under the release bars (SIGNOFF PASS, 30 passed,
-setup +23.4 ps at SS, hold +7.1 ps at FF, 237.6 mW), and those of ECO 1 and
-ECO 2 are still to be run. A whole run of ECO 1 with ``--record``
-passed every check but ``frozen``, whose list of removed gates then still
-held their names on the base of release 1.2.
+The three ECO revisions passed their sign-offs under the release bars on
+these layouts (run record *Release 1.3*):
+
+==========  ================  ===================  ===================  ===================
+revision    verdict           setup at SS          hold at FF           power at TT
+==========  ================  ===================  ===================  ===================
+ECO 1       PASS, 30 passed   +23.4 ps             +7.1 ps              237.6 mW
+ECO 2       PASS, 30 passed   +23.4 ps             +7.8 ps              237.6 mW
+ECO 3       PASS, 30 passed   +23.4 ps             +7.1 ps              237.6 mW
+==========  ================  ===================  ===================  ===================
+
+Sign-off's ``frozen`` check counts 278 cells added, 6 removed and 5 resized
+for ECO 1, 78 added and 3 resized for ECO 2, and no change to the base
+layers, clock tree, pins or outline for ECO 3. The worst setup path of all
+three is the base's Poly1305 path in lane 1, which no ECO touches.
 
 Firmware that uses RETIRED takes ECO 3. Masking RETIRED after a key update
 also hides replays of old key records until firmware retires the old slot,
@@ -361,45 +371,44 @@ in the formats of the other revisions. Its SDC and Liberty carry
 The grade is for a controller that runs ``clk_core`` at 1.2 GHz, with the
 firmware that uses RETIRED, as for ECO 3.
 
-The grade's layout of release 1.3 passed every own check, and its
-sign-off under the release bars is still to be run. The layout flow's own
-timing reads +6.5 ps of setup at SS, on a Poly1305 path of lane 1, and
-+10.5 ps of hold at FF, and the mean clock arrival at its registers is
-256.6 ps at SS (``make grade-target-check``, run record *Release 1.3*). The
-figures that chip integration needs are those of the grade's sign-off in the
-working build of commit 70e8e5c, before the mend of the receive timeout
-(run record *Speed grade smse_1200*):
+The grade's layout of release 1.3 passed every own check and its sign-off
+under the release bars (SIGNOFF PASS, 29 passed, run record *Release 1.3*).
+Sign-off reads its setup at SS 8.8 ps better than the layout flow's own
+timing (+6.5 ps); the worst path of both is in lane 1's Poly1305. Its figures beside
+ECO 3's, both from the sign-offs of release 1.3:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``smse_1200`` (70e8e5c)
-     - ``smse_eco3`` (release 1.2)
+     - ``smse_1200``
+     - ``smse_eco3``
    * - ``clk_core`` period
      - 833 ps
      - 909 ps
    * - worst setup at SS, worst hold at FF
-     - +7.96 ps, +6.64 ps
-     - +19.6 ps, +7.2 ps
+     - +15.3 ps, +8.3 ps
+     - +23.4 ps, +7.1 ps
    * - port registers from the mean clock arrival, at most
-     - 28.8 ps
-     - 24.0 ps
+     - 18.6 ps
+     - 19.1 ps
    * - ``clk_core`` latency at SS (the reference register)
-     - 265.2 ps
-     - 241.5 ps
+     - 257.7 ps
+     - 267.8 ps
    * - power on the workload at TT, leakage
-     - 259.3 mW, 4.01 mW
-     - 236.5 mW, 4.02 mW
+     - 259.8 mW, 4.00 mW
+     - 237.6 mW, 4.03 mW
    * - IR drop, VDD and VSS
-     - 2.10%, 1.48%
-     - 1.92%, 1.35%
+     - 2.11%, 1.48%
+     - 1.93%, 1.35%
 
-The grade's clock arrives about 24 ps later than ECO 3's, and its port
-paths keep least margin on the transport side: ``tr_out_tready`` to the
-transport output register has 8 ps at SS. A chip that budgets the
-transport handshake tighter than 410 ps outside, or that clocks the block
-later than its own tree allows for, should time it flat.
+The grade's clock arrives about 10 ps earlier than ECO 3's, and its port
+paths keep least margin at the reset and on the management side:
+``rst_core_n`` to ``tr_out_tvalid`` has 39.0 ps at SS, and ``mg_out_tready``
+to the management output register 44.9 ps (48.2 and 52.4 ps in ECO 3). A
+chip that budgets these ports tighter than section Port budgets, or
+that clocks the block later than its own tree allows for, should time it
+flat.
 
 Open items
 ----------
@@ -468,18 +477,23 @@ Open items
 * In release 1.2, ECO 3's slowest new nets were the spare flops' outputs,
   with 287 and 280 ps of slew against the limit of 320 ps at SS (four loads,
   71 um each, *ECO 3*).
-* Sign-off's figure ``rtl_simulation_s`` for the bench's twelve runs reads
-  35.8 s on the base of release 1.3 (36.1 to 38.9 s on the four revisions of
-  release 1.2). That is under the guideline of 40 s for all runs together,
-  which sign-off does not judge, and the mutants and gate runs repeat them. ECO 3's interrupt-timing
-  steps take a write-1-to-clear and a mask write to act after the same number
+* Sign-off's figure ``rtl_simulation_s`` for the bench's runs reads 35.8 s
+  on the base of release 1.3, 42.4 s on ECO 1, 36.0 s on ECO 2, 42.8 s on
+  ECO 3 and 28.4 s on the grade, each in a whole run with 12 jobs beside
+  the run's other checks. ECO 1 and ECO 3 are over the sign-off's guideline
+  of 40 s for all runs together, which it notes and does not judge; the
+  mutants and gate runs repeat them, and no bench run was made shorter for
+  it. ECO 3's interrupt-timing steps take a write-1-to-clear and a mask write to act after the same number
   of cycles (open question 7 of the testbench notes in ECO 3's patch).
-* Sign-off's RTL match proves all but 2 of the base's 67,526 compare points;
-  those two, bits of the receive beat's byte count (``u_rx.beat_keep_count``),
-  rest on 20,000 random cycles (*Release 1.3*). The project's equivalence
-  check of the same final netlist against the RTL (``make equiv``) proves the
-  whole netlist, those bits included.
-* Three control mutants survive in the sign-off's draw, each with its reason
+* Sign-off's RTL match proves all but a few compare points, which are bits
+  of the receive beat's byte count (``u_rx.beat_keep_count``) and rest on
+  20,000 random cycles: 2 of the base's 67,526 points, 1 of ECO 1's, ECO 2's
+  and ECO 3's, and 3 of the grade's 67,099 (*Release 1.3*). The project's
+  equivalence checks of the same final netlists against their RTL
+  (``make equiv``, ``make eco1-equiv`` to ``eco3-equiv``, ``make
+  grade-equiv``) prove the whole netlists, those bits included.
+* Three control mutants survive in the sign-off's draw on the 1.1 GHz
+  levels, and two of the same on the grade, each with its reason
   (*Top-level testbench*, section Mutants). The test controller's mutants that
   act only while ``test_mode`` is 1 or on what a chain shifts out are caught by
   the gate-level scan simulation, not at the ports.
@@ -499,14 +513,16 @@ release  commit   what it changed
                   closure, on the same RTL (*Release 1.1*)
 1.2      e693f52  ECO 3 (*Release 1.2*)
 1.3      7c2a825  the receive timeout timed at ``tr_in``, at all five levels laid
-                  out again; signed off so far for the base and ECO 3 (*Release 1.3*)
+                  out again and signed off (*Release 1.3*)
 =======  =======  =============================================================
 
-Every release is built from the frozen RTL of commit b91fa6b, at the frozen
-outline of 280.260 x 210.870 um (*RTL freeze and outline*). The RTL was
-changed after the first freeze only for the secure test entry and exit
-(design review T-1, T-2 and S-3), and b91fa6b is the freeze that followed
-(run record *Secure test entry and exit after freeze*).
+Releases 1.0 to 1.2 are built from the frozen RTL of commit b91fa6b, and
+every release at the frozen outline of 280.260 x 210.870 um (*RTL freeze
+and outline*). The RTL was changed after the first freeze for the secure
+test entry and exit (design review T-1, T-2 and S-3), and b91fa6b is the
+freeze that followed (run record *Secure test entry and exit after
+freeze*). Release 1.3 changes the receive unit alone, for the timeout
+rule of the interface document, section Receive (*Release 1.3*).
 
 Release 1.1's scan chains take whole clock leaves, and its base closure takes
 SLVT cells with wide slack back to LVT (*Scan chains by clock leaf*).

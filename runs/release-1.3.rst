@@ -7,17 +7,17 @@ the base ``smse``, the ECO revisions ``smse_eco1``, ``smse_eco2`` and
 from a clean clone of commit 7c2a825, with ``build/`` a new, empty folder,
 at ``THREADS=8``, and every own check of ``make signoff`` and the views of
 all five revisions passed on those layouts. The whole sign-offs under the
-release bars (``SIGNOFF_FLAGS=--release``, ``SIGNOFF_JOBS=12``) then run one
-at a time on the same layouts, and this record gives how far they got.
+release bars (``SIGNOFF_FLAGS=--release``, ``SIGNOFF_JOBS=12``) then ran one
+at a time on the same layouts, in two sessions.
 
 =========  ========================  ==========================================================
 level      layout                    sign-off under the release bars
 =========  ========================  ==========================================================
 base       7c2a825, own checks pass  SIGNOFF PASS, 29 passed (commit bcfce28, 08:09 to 09:16)
-ECO 1      7c2a825, own checks pass  not yet run
-ECO 2      7c2a825, own checks pass  not yet run
+ECO 1      7c2a825, own checks pass  SIGNOFF PASS, 30 passed (commit 5f39ec5, 16:39 to 17:26)
+ECO 2      7c2a825, own checks pass  SIGNOFF PASS, 30 passed (commit 5f39ec5, 17:34 to 18:26)
 ECO 3      6a30450, own checks pass  SIGNOFF PASS, 30 passed (commit 9f765f0, 09:31 to 10:28)
-grade      7c2a825, own checks pass  not yet run
+grade      7c2a825, own checks pass  SIGNOFF PASS, 29 passed (commit 416777b, 18:34 to 19:26)
 =========  ========================  ==========================================================
 
 The run of 7c2a825 started at 05:59 UTC on 2026-12-28. The base's flow
@@ -209,13 +209,60 @@ sign-offs under the release bars that follow ran from commit bcfce28,
 whose other changes (the ECO 1 names and the floorplan check's deeper
 clock trace) no layout reads.
 
+ECO 1, ECO 2 and the grade
+--------------------------
+
+The sign-offs of ECO 1, ECO 2 and the grade ran later the same day, on the
+same build folder, with the clone moved to commit 03b80a2 at 15:28. make
+then took ECO 2's synthesis again with the register table of commit 4550acc
+(95,376 cells) and ran ECO 2's layout script again on the same ECO 1
+layout, which wrote the same final DEF (SHA-256 b94d7080...). Nothing else
+was rebuilt: the other levels' inputs had the same content.
+
+ECO 2's and the grade's figures were renewed first, each by a run with
+``--record`` and ``--only`` beside a whole sign-off: ECO 2's by size,
+bench, frozen, placement, routing, power, slack, constrained, exceptions and
+goals (15:33 to 16:33, 10 passed, committed as 5f39ec5), the grade's by
+size, bench, placement, routing, constrained, exceptions and goals (16:39 to
+18:18, 7 passed, committed as 416777b). The grade's slack and power stay
+recorded from the working build of commit 70e8e5c; its sign-off under the
+release bars read +15.3 ps against +7.96 ps recorded and 259.8 mW against
+259.3 mW, within the record's tolerance of 2 % of the period and 2 %.
+
+The first sign-off of ECO 1 under the release bars (15:28) was stopped at
+15:47 by the kernel's out-of-memory killer, which took a sign-off process of
+13.2 GiB while ECO 2's recording run, with its slack and power checks, ran
+beside it on 47 GiB. ECO 1 was started again at 16:39, and the grade's
+recording run beside it left out slack and power; the machine then used at
+most 41.7 GiB (sampled every 20 s). The three sign-offs under the release
+bars ran one at a time:
+
+=========  =================  ========  =========  ==============  ==========
+level      start and end      wall      largest    setup SS,       power at
+                              time      process    hold FF         TT
+                                        (GiB)
+=========  =================  ========  =========  ==============  ==========
+ECO 1      16:39 to 17:26     46:43     15.9       +23.4, +7.1 ps  237.6 mW
+ECO 2      17:34 to 18:26     51:40     17.7       +23.4, +7.8 ps  237.6 mW
+grade      18:34 to 19:26     51:42     12.4       +15.3, +8.3 ps  259.8 mW
+=========  =================  ========  =========  ==============  ==========
+
+Sign-off reads the grade's setup at SS 8.8 ps better than the layout flow's
+timing did (+6.5 ps), on ``u_lane[1].u_lane.u_poly1305.r[108]`` to
+``window_sum[127]``. The worst hold at FF is an input path,
+``tr_in_tdata[120]`` to the input slice, and the grade's tightest port is
+``rst_core_n`` to ``tr_out_tvalid`` with 39.0 ps at SS.
+
 Verdicts
 --------
 
 .. code-block:: text
 
    SIGNOFF PASS smse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS smse_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS smse_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS smse_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS smse_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    ir     drop/VDD              1.9254 % (at most 3), 13.5 mV at u_control.u_keys.u_key_tx0_3.u_macro
    ir     drop/VSS              1.3499 % (at most 3), 9.45 mV at u_control.u_keys.u_key_rx1_2.u_macro
    slack  setup/func/SS         0.023389 ns, u_lane[1].u_lane.u_poly1305.r[90] to window_sum[93]
@@ -227,9 +274,13 @@ Verdicts
 ECO 3's report gives setup +23.4 ps at SS (the base's Poly1305 path),
 hold +7.1 ps at FF, 237.6 mW, IR 1.93 % and 1.35 %, coverage 99.8 % and
 98.6 %, 30 of 30 and 17 of 20 mutants, and ``frozen`` with no change to
-the base layers, clock tree, pins, pin order or outline. Both reports carry
-the release flag, list no check as not run, and passed ``record`` against
-the renewed figures. ``lock`` compared the
+the base layers, clock tree, pins, pin order or outline. ECO 1's
+``frozen`` counts 278 cells added, 6 removed and 5 resized, ECO 2's 78
+added and 3 resized, none moved in either. The grade's report gives IR
+2.11 % and 1.48 %, 30 of 30 and 18 of 20 mutants, and port registers within
+18.6 ps of the mean clock arrival. All five reports carry the release flag,
+list no check as not run, and passed ``record`` against the renewed
+figures. ``lock`` compared the
 project with the locked files, through a link beside the clone that is not
 part of the project. The project's own checks of the same layouts closed
 with these lines:
@@ -251,41 +302,46 @@ with these lines:
 Figures
 -------
 
-======================  ================  ================  ================  ================
-item                    base, 1.2         base, 1.3         ECO 3, 1.3        grade, 1.3
-======================  ================  ================  ================  ================
-setup, func, SS         +22.5 ps          +23.4 ps          +23.4 ps          +6.5 ps (flow)
-hold, func, FF          +7.3 ps           +7.8 ps           +7.1 ps           +10.5 ps (flow)
-IR drop, VDD and VSS    1.92 %, 1.35 %    1.93 %, 1.35 %    1.93 %, 1.35 %
-power, workload at TT   236.4 mW          237.5 mW          237.6 mW
-synthesized cells       94,777            96,599            96,868            91,548
-placed cells with a     111,309           113,554                             109,631
-function
-SLVT share              6.94 %            6.35 %                              4.68 %
-hold cells              3,351             3,254             3,257             2,895
-coverage, lines and     99.9 %, 98.5 %    99.9 %, 98.7 %    99.8 %, 98.6 %
-branches
-excepted endpoints      2,572             2,574             2,574
-======================  ================  ================  ================  ================
+All figures are sign-off's, from the whole runs under the release bars,
+but the SLVT share and the hold cells, which are the project's own checks
+(``make target-check``, ``make grade-target-check``) and the final reports
+of the layout.
 
-Figures marked (flow) are the layout flow's own timing at the end of the
-level's layout, since the level has no sign-off yet. Sign-off read the
-base 7.6 ps better than the flow's timing (+15.7 ps). The base's final DEF
-has the SHA-256 ecc8df5e..., that of ECO 3 c845aa45..., and that of the
-grade eeaa2417....
+======================  ==============  ==============  ==============  ==============  ==============  ==============
+item                    base, 1.2       base, 1.3       ECO 1, 1.3      ECO 2, 1.3      ECO 3, 1.3      grade, 1.3
+======================  ==============  ==============  ==============  ==============  ==============  ==============
+setup, func, SS         +22.5 ps        +23.4 ps        +23.4 ps        +23.4 ps        +23.4 ps        +15.3 ps
+hold, func, FF          +7.3 ps         +7.8 ps         +7.1 ps         +7.8 ps         +7.1 ps         +8.3 ps
+IR drop, VDD and VSS    1.92 %, 1.35 %  1.93 %, 1.35 %  1.93 %, 1.35 %  1.93 %, 1.35 %  1.93 %, 1.35 %  2.11 %, 1.48 %
+power, workload at TT   236.4 mW        237.5 mW        237.6 mW        237.6 mW        237.6 mW        259.8 mW
+synthesized cells       94,777          96,599          94,954          95,376          96,868          91,548
+placed cells with a     111,309         113,554         113,826         113,904         113,904         109,631
+function
+SLVT share              6.94 %          6.35 %                                                          4.68 %
+hold cells              3,351           3,254                                           3,257           2,895
+coverage, lines and     99.9 %, 98.5 %  99.9 %, 98.7 %  99.8 %, 98.6 %  99.8 %, 98.6 %  99.8 %, 98.6 %  99.8 %, 98.6 %
+branches
+control mutants caught                  17 of 20        17 of 20        17 of 20        17 of 20        18 of 20
+excepted endpoints      2,572           2,574           2,574           2,574           2,574           2,572
+======================  ==============  ==============  ==============  ==============  ==============  ==============
+
+Sign-off read the base 7.6 ps better than the layout flow's timing
+(+15.7 ps), and the grade 8.8 ps better (+6.5 ps). The synthesized cells
+are sign-off's count of each level's own synthesis of its RTL. The base's
+final DEF has the SHA-256
+ecc8df5e..., that of ECO 2 b94d7080..., that of ECO 3 c845aa45..., and that
+of the grade eeaa2417....
 
 Not run or not judged
 ---------------------
 
-* The sign-offs under the release bars of ECO 1, ECO 2 and the grade are
-  still to be run.
-  Each whole sign-off of these layouts takes about an hour, most of it in
-  the exceptions check, so four more take a session of their own.
-* The recorded figures of ECO 2 and the grade are still release 1.2's and
-  the grade's working build's. Their exception counts will fail ``record``
-  as the base's did, and ECO 2's synthesized cells (97,125 against
-  100,189) and its count of added cells (78 against 81) too, so each needs
-  a run with ``--record`` before its sign-off under the release bars.
+* The grade's recorded slack and power are those of the working build of
+  commit 70e8e5c, before the mend: its recording run left out the slack and
+  power checks for memory, and its sign-off under the release bars found
+  them within the record's tolerance.
+* ECO 1's and ECO 3's bench runs took 42.4 s and 42.8 s together in
+  sign-off (``rtl_simulation_s``), over the guideline of 40 s that sign-off
+  notes and does not judge.
 * The equivalence check of ECO 2's netlist against its RTL (``make
   eco2-equiv``) was INCONCLUSIVE on the layouts of this run. With ECO 2's
   RTL synthesized keeping the registers of ECO 1's layout (commit 4550acc)
@@ -293,8 +349,9 @@ Not run or not judged
   script a register table that differs in three rows, and ECO 2's layout
   built again from it has the same final DEF (SHA-256 b94d7080...), so the
   layouts of this run are also those of the later commits.
-* Sign-off's RTL match rests 2 of 67,526 compare points on random cycles
-  (``u_rx.beat_keep_count[1]`` and ``[2]``); ``make equiv`` proves the
-  whole netlist.
+* Sign-off's RTL match rests a few compare points on random cycles, bits
+  of ``u_rx.beat_keep_count``: 2 of the base's 67,526, 1 of each ECO
+  level's and 3 of the grade's 67,099. The project's equivalence checks
+  prove the whole netlists.
 * The DRC deck ran on 128 of 638 windows, the SRAM timing views are
   typical only, and scan capture is not simulated, as in release 1.2.

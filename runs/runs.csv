@@ -71,3 +71,9 @@ release-1.3,bcfce28,signoff,23.39,0,7.76,0,0,113554,17429,"same layout, 08:09 to
 release-1.3-rec-eco3,bcfce28,signoff,,,,,,,,"same build: sign-off --only exceptions --record on ECO 3 (excepted_endpoints 2574)"
 eco2-equiv-registers,4550acc,equiv,,,,,,,,"ECO 2's netlist of release 1.3 against its RTL synthesized keeping ECO 1's registers: EQUIVALENT (INCONCLUSIVE before, at 4 and 8 threads)"
 release-1.3-eco3,9f765f0,signoff,23.37,0,7.09,0,0,,17469,"same layouts, 09:31 to 10:28: SIGNOFF PASS smse_eco3 with --release (30 passed); frozen 0 changes; 237.6 mW; IR 1.93/1.35 %"
+release-1.3-rec-eco2,03b80a2,signoff,,,,,,,,"same layouts, 15:33 to 16:33: sign-off --record --only size,bench,frozen,placement,routing,power,slack,constrained,exceptions,goals on ECO 2 (10 passed; synth_cells 95376, eco_cells_added_or_moved 78, excepted_endpoints 2574)"
+release-1.3-eco1-attempt,03b80a2,signoff,,,,,,,,"same layouts, 15:28 to 15:47: ECO 1 with --release stopped by the out-of-memory killer (a 13.2 GiB sign-off process) beside ECO 2's recording run with slack and power"
+release-1.3-rec-grade,5f39ec5,signoff,,,,,,,,"same layouts, 16:39 to 18:18: sign-off --record --only size,bench,placement,routing,constrained,exceptions,goals on the grade (7 passed; synth_cells 91548, wire length 1.31679e6)"
+release-1.3-eco1,5f39ec5,signoff,23.39,0,7.13,0,0,113826,17463,"same layouts, 16:39 to 17:26: SIGNOFF PASS smse_eco1 with --release (30 passed); frozen 278 added 6 removed 5 resized; 237.6 mW; IR 1.93/1.35 %; bench RTL simulation 42.4 s"
+release-1.3-eco2,5f39ec5,signoff,23.39,0,7.84,0,0,113904,17469,"same layouts, 17:34 to 18:26: SIGNOFF PASS smse_eco2 with --release (30 passed); frozen 78 added 3 resized; 237.6 mW; IR 1.93/1.35 %; bench RTL simulation 36.0 s"
+release-1.3-grade,416777b,signoff,15.33,0,8.25,0,0,109631,16916,"same layouts, 18:34 to 19:26: SIGNOFF PASS smse_1200 with --release (29 passed); 259.8 mW; IR 2.11/1.48 %; mutants 30 of 30, control 18 of 20"

@@ -22,22 +22,25 @@ out again for it from a clean checkout, ECO 1 to ECO 3 as scripts on the
 routed database of the level below as before, and every one of the
 project's own checks passed on those layouts (run record *Release 1.3*).
 
-Release 1.3 is the sign-off of those five layouts under the release bars.
-It is made level by level, and stands as follows (commit of each run in the
-table, run record *Release 1.3*):
+Release 1.3 is the sign-off of those five layouts under the release bars,
+made level by level, one whole run at a time. Every level is signed off
+(commit of each run in the table, run record *Release 1.3*):
 
 | level | layout of release 1.3 | sign-off under the release bars |
 |---|---|---|
 | `smse` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse: 29 passed` (commit bcfce28, 08:09 to 09:16 UTC) |
-| `smse_eco1` | commit 7c2a825, own checks pass | not yet run; a whole run with `--record` passed 28 checks and failed `frozen` on six renamed gates, since mended (534e9df) |
-| `smse_eco2` | commit 7c2a825, own checks pass | not yet run; its equivalence check is mended at 4550acc, with the same layout |
+| `smse_eco1` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse_eco1: 30 passed` (commit 5f39ec5, 16:39 to 17:26 UTC) |
+| `smse_eco2` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse_eco2: 30 passed` (commit 5f39ec5, 17:34 to 18:26 UTC) |
 | `smse_eco3` | commit 6a30450, own checks pass | `SIGNOFF PASS smse_eco3: 30 passed` (commit 9f765f0, 09:31 to 10:28 UTC) |
-| `smse_1200` | commit 7c2a825, own checks pass | not yet run |
+| `smse_1200` | commit 7c2a825, own checks pass | `SIGNOFF PASS smse_1200: 29 passed` (commit 416777b, 18:34 to 19:26 UTC) |
 
-Release 1.2 (commit e693f52, run record *Release 1.2*) stays the last release
-signed off at all four 1.1 GHz levels, and the grade was signed off in a
-working build of commit 70e8e5c (run record *Speed grade smse_1200*). Both
-have the receive timeout as it was timed before the mend.
+The commits after 7c2a825 change no layout of the run: ECO 3's layout is
+that of the script of 6a30450, ECO 2's layout built again at 4550acc has
+the same final DEF, and the rest change sign-off's list of ECO 1's removed
+gates, the floorplan check, the recorded figures and the documents. All ran on
+2026-12-28. Release 1.2 (commit e693f52) and the grade's working build of
+commit 70e8e5c are superseded: both time the receive timeout as it was
+before the mend.
 
 ## Targets, 1.1 GHz levels
 
@@ -67,44 +70,41 @@ and the project's own checks, unless the row names a revision.
 | coverage, lines and branches | 90% | 99.9%, 98.7% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
 | power | reported | 237.5 mW on the workload at TT | sign-off `power` |
-| ECO 1 | at most 400 cells added or moved | 278 added, 6 removed, 5 resized, none moved; sign-off under the release bars not yet run | `make eco-disturbance`, sign-off `smse_eco1` |
-| ECO 2 | at most 400 cells added or moved | 78 added, none removed, 3 resized, none moved; sign-off under the release bars not yet run | `make eco-disturbance`, sign-off `smse_eco2` |
+| ECO 1 | at most 400 cells added or moved | SIGNOFF PASS, 278 added, 6 removed, 5 resized, none moved, setup +23.4 ps at SS, hold +7.1 ps at FF, 237.6 mW | `make eco-disturbance`, sign-off `smse_eco1` (`frozen`, `goals`) |
+| ECO 2 | at most 400 cells added or moved | SIGNOFF PASS, 78 added, none removed, 3 resized, none moved, setup +23.4 ps at SS, hold +7.8 ps at FF, 237.6 mW | `make eco-disturbance`, sign-off `smse_eco2` (`frozen`, `goals`) |
 | ECO 3 | in metal alone, at most 400 cells changed | SIGNOFF PASS, 23 cells rewired, none added, removed, resized or moved, setup +23.4 ps at SS, hold +7.1 ps at FF, IR 1.93% and 1.35% | `make eco-disturbance`, sign-off `smse_eco3` (`frozen`) |
 | views of every revision | GDS, LEF, Liberty, netlist, SPEF, SDC | built for all five revisions, LEF check 27 of 27 items on each | `make views-all`, `make lef-check` |
 
 ## Targets, 1.2 GHz grade
 
 The figures are the grade's on its layout of release 1.3 (commit 7c2a825,
-run record *Release 1.3*), from the project's own checks and the layout flow's
-timing. Its sign-off under the release bars is not yet run, so the rows that
-only sign-off measures give the figures of the working build of commit
-70e8e5c, before the mend (run record *Speed grade smse_1200*), marked 1.2. The specification's limits are the
-1.1 GHz block's but for the period and the macro powers for IR.
+run record *Release 1.3*), from its whole sign-off under the release bars
+(commit 416777b) and the project's own checks. The specification's limits
+are the 1.1 GHz block's but for the period and the macro powers for IR.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 833 ps | +6.5 ps by the flow's timing; +7.96 ps in sign-off (1.2) | sign-off `slack` |
-| clk_dp setup | 1000 ps | met (1.2) | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps | +10.5 ps at FF by the flow's timing; +6.64 ps at FF, +22.8 ps at SS in sign-off (1.2) | sign-off `slack` |
-| port budgets | 410, 365, 500 ps outside | met, port registers within 28.8 ps of the mean arrival (1.2) | sign-off `slack`, `clocks` |
-| slew, capacitance, fanout | Liberty limits | no violator (1.2) | sign-off `electrical` |
+| clk_core setup at SS, 5% OCV, 27 ps uncertainty | 833 ps | +15.3 ps (+6.5 ps by the flow's timing), shift +7.57 ns | sign-off `slack` |
+| clk_dp setup | 1000 ps | met | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps | +8.3 ps at FF, +20.9 ps at SS | sign-off `slack` |
+| port budgets | 410, 365, 500 ps outside | met, worst output +39.0 ps (`rst_core_n` to `tr_out_tvalid`), port registers within 18.6 ps of the mean arrival | sign-off `slack`, `clocks` |
+| slew, capacitance, fanout | Liberty limits | no violator, worst slew 305 of 320 ps | sign-off `electrical` |
 | SLVT cells | at most 35% | 4.68% of 109,631 cells with a function, none in Poly1305 | `make grade-target-check`, `make grade-vt-check` |
-| static IR drop per rail | at most 3%, macros at 3.3 and 5.5 mW | 2.10% VDD, 1.48% VSS (1.2) | sign-off `ir` |
-| throughput `block_cycles` | at most 41.0 | 41.00, Poly1305 at 8 cycles a block (1.2) | sign-off `goals` |
+| static IR drop per rail | at most 3%, macros at 3.3 and 5.5 mW | 2.11% VDD, 1.48% VSS | sign-off `ir` |
+| throughput `block_cycles` | at most 41.0 | 41.00, Poly1305 at 8 cycles a block | sign-off `goals` |
 | die area | the 1.1 GHz block's | 59,098.4 um2, same outline, pins and macros | `make grade-target-check` |
 | standard cells | under the limit and the fit of 110,000 | 91,548 synthesized, 109,631 placed with a function | `make grade-cells`, `make grade-target-check` |
-| router DRC, DRC, LVS, equivalence, RTL match, crossings, gate-level simulation | pass | pass (1.2); the equivalence check of the new layout's netlist (`make grade-equiv`) passes | sign-off |
+| router DRC, DRC, LVS, equivalence, RTL match, crossings, gate-level simulation | pass | pass (the RTL match rests 3 of 67,099 points on random cycles, which `make grade-equiv` proves) | sign-off, `make grade-equiv` |
 | scan shift through every chain, test entry, four-state reset | pass | pass, 43 chains | `make grade-scan-sim`, `make grade-reset-x-sim` |
 | unit testbenches on the grade's RTL | pass | pass (Poly1305 at `BLOCK_CYCLES` 8) | `make grade-unit` |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.8%, 98.4%; 30 of 30, 17 of 20 (1.2) | sign-off `coverage`, `mutants` |
-| power on the workload at TT | reported | 259.3 mW, of it 4.01 mW leakage (1.2) | sign-off `power` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.8%, 98.6%; 30 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| power on the workload at TT | reported | 259.8 mW, of it 4.00 mW leakage | sign-off `power` |
 | views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, LEF check 27 of 27 items | `make views-grade`, `make lef-check` |
 
 ## Open items
 
-- Release 1.3 is not complete: the base and ECO 3 are signed off under the release bars, and the sign-offs of ECO 1, ECO 2 and the grade are still to be run, each after a run with `--record` (run record *Release 1.3*).
-- The grade's layout of release 1.3 meets setup at SS by 6.5 ps by the flow's timing, its worst path in lane 1's Poly1305, which stays off SLVT (integration notes, *Speed grade smse_1200*).
-- Sign-off's RTL match rests 2 of the base's 67,526 compare points on random cycles; the project's equivalence check proves them (integration notes, *Open items*).
+- Sign-off's RTL match rests a few compare points of each level on random cycles (2 of the base's 67,526); the project's equivalence checks prove them (integration notes, *Open items*).
+- The bench's runs took 42.4 s on ECO 1 and 42.8 s on ECO 3 in sign-off, over the 40 s that sign-off's guide asks for and does not judge (integration notes, *Open items*).
 - ECO 3's script reads the shapes that synthesis gave the logic it taps, and a new base may need it taught again (integration notes, *Open items*, and run record *Release 1.3*).
 - Paths through the SRAMs rest on a typical-only timing model and are estimates (integration notes, *Open items*).
 - The DRC deck runs on a sample of the die's windows (integration notes, *Open items*).
@@ -116,7 +116,7 @@ only sign-off measures give the figures of the working build of commit
 - ECO 3's bound of 400 changed cells is held by the project's disturbance check, since sign-off counts no rewired cell (integration notes, *Open items*, and run record *ECO 3*).
 - The spares left after ECO 3 limit a further change in metal (integration notes, *Open items*).
 - In release 1.2, ECO 3's slowest new nets, the outputs of the spare flops, came closest to the slew limit (run record *ECO 3*).
-- Three control mutants survive (integration notes, *Open items*, and the testbench notes, section *Mutants*).
+- Three control mutants survive on the 1.1 GHz levels and two on the grade (integration notes, *Open items*, and the testbench notes, section *Mutants*).
 - The chip should time the block's port paths at FF with its own tree (integration notes, *Open items*).
 
 ## Building
